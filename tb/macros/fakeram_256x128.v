@@ -1,0 +1,25 @@
+// Simulation model of the kit macro fakeram_256x128: a write replaces the word
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [127:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // the read returns the old word; a disabled cycle leaves the output unknown
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
