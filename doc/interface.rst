@@ -158,7 +158,7 @@ not a system port, and the PSID is (0x1234 >> 4) & 63 = 0x23. With p = 53,
 p >> 10 = 0 and the request is a map miss.
 
 Rules exist twice, as a current and a staged set. Each request is stamped
-with the slice's view in the cycle after it is accepted. A request stamped
+with the slice's view at its accepting edge. A request stamped
 with view 01 is mapped by the current set and sees the current table. A
 request stamped with view 10 is mapped by the staged set and sees the
 staged table. The view is 01 except between a commit and the end of its
@@ -383,7 +383,11 @@ last one into a free slot. The path is complete before any write. Each
 move writes the entry's copy to its new slot before its old slot is
 overwritten, so lookups find every entry at every cycle, in one bank or in
 two. An entry keeps its state when it moves. If no path exists, the status
-is table full and nothing changes.
+is table full and nothing changes. Every entry on the path is read before
+the first write, each half again from the other replica if it is
+uncorrectable. An entry lost in both copies makes the add answer damaged,
+with nothing changed. The old slot of a key being replaced is excluded at
+every hop of the search.
 
 Binding delete
 ~~~~~~~~~~~~~~
@@ -415,9 +419,11 @@ operations have passed the SRAMs and switches the view from 01 to 10
 between two request cycles: every request is answered wholly from the old
 generation or wholly from the new one. It then settles every slot of the
 batch, 10 to 11 and 01 to 00, copies the staged rules to the current set
-and switches the view back to 01. The response is sent when the settle has
-ended. A settle that finds both copies of a slot's half uncorrectable
-writes the slot 00 and counts it in status. Commands after a commit wait
+and switches the view back to 01 once the last settle write has passed the
+SRAMs. The response is sent when the settle has ended. A settle that finds
+both copies of a slot's half uncorrectable writes the slot 00 and counts it
+in status, so a key added in the batch whose entry is lost this way is
+absent after the commit. Commands after a commit wait
 until its response has been sent.
 
 Status read

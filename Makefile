@@ -1,0 +1,32 @@
+# Anole-LWAFTR build: RTL checks, flow stages of both levels, sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+BUILD := build
+SIGNOFF_OUT := $(BUILD)/signoff-runs
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make lint      Verilator lint of the RTL"
+	@echo "make bench     signoff design and bench checks of both levels"
+	@echo "make model     Murphi models of the update protocol (outside CI)"
+	@echo "make signoff   every level to GDS and the whole sign-off (hours)"
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+lint: | $(BUILD)
+	verilator --lint-only -Wall -Wno-fatal --top-module lwaftr_top \
+	  $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("designs/lwaftr_top.json"))["files"]))') \
+	  tb/macros/fakeram_256x128.v tb/macros/fakeram7_2048x39.v tb/macros/fakeregfile_64x64.v
+
+bench: | $(BUILD)
+	signoff run signoff/lwaftr_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
+	signoff run signoff/lwaftr_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bank-bench
+
+-include model/model.mk
+-include flow/bank.mk
+-include flow/top.mk
+
+.PHONY: help lint bench
