@@ -6,12 +6,11 @@ module lwaftr_secded128_enc
   output logic [7:0] check
 );
 
+  localparam logic [7:0][119:0] MASKS = hsiao128_masks();
+
   always_comb begin
-    check = '0;
-    for (int bit_index = 0; bit_index < 120; bit_index++) begin
-      if (data[bit_index]) begin
-        check = check ^ hsiao128_column(bit_index);
-      end
+    for (int check_bit = 0; check_bit < 8; check_bit++) begin
+      check[check_bit] = ^(data & MASKS[check_bit]);
     end
   end
 

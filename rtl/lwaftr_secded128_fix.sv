@@ -8,9 +8,11 @@ module lwaftr_secded128_fix
   output logic uncorrectable
 );
 
+  localparam logic [119:0][7:0] COLUMNS = hsiao128_columns();
+
   always_comb begin
     for (int bit_index = 0; bit_index < 120; bit_index++) begin
-      corrected[bit_index] = data[bit_index] ^ (syndrome == hsiao128_column(bit_index));
+      corrected[bit_index] = data[bit_index] ^ (syndrome == COLUMNS[bit_index]);
     end
   end
 

@@ -6,12 +6,11 @@ module lwaftr_secded39_enc
   output logic [6:0] check
 );
 
+  localparam logic [6:0][31:0] MASKS = hsiao39_masks();
+
   always_comb begin
-    check = '0;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (data[bit_index]) begin
-        check = check ^ hsiao39_column(bit_index);
-      end
+    for (int check_bit = 0; check_bit < 7; check_bit++) begin
+      check[check_bit] = ^(data & MASKS[check_bit]);
     end
   end
 
