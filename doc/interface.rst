@@ -367,9 +367,10 @@ The slice looks the key up in the staged table (view 10).
 * The key has an entry in state 10: the entry is rewritten in place with
   the new prefix index and interface ID, still 10. Status ok, 0 moves.
 * The key has a live entry (11): a new entry is placed as below, the old
-  slot being excluded from the search. With a place found, the old entry
-  is marked 01 and the new one written as 10. Without one, the status is
-  table full and the old entry stays 11.
+  slot being excluded from the search. With a place found, the new entry
+  is written as 10 and the old one marked 01. The order of these two
+  writes is not visible to lookups in the current view. Without a place,
+  the status is table full and the old entry stays 11.
 * No entry: the new entry is placed as below and written as 10.
 * No entry, but a candidate slot of the key is uncorrectable: the command
   is refused with status damaged and nothing changes, because the key may
@@ -401,7 +402,9 @@ Binding read
 
 Looks the key up in the staged table and returns the entry, reading each
 half from the other replica if the first has an uncorrectable error. A key
-that is absent answers not found, with the other fields zero.
+that is absent answers not found, with the other fields zero, even when a
+candidate slot is uncorrectable. An entry with a half lost in both copies
+answers damaged and is counted in status.
 
 Raw write
 ~~~~~~~~~
