@@ -7,6 +7,15 @@ one downstream lookup every cycle at 1.0 GHz in ASAP7. What the ports show
 is in the interface document. This document describes how the slice is
 built.
 
+The slice is hardened at two levels. The bank partition ``lwaftr_bank``
+holds a quarter of the table in eight SRAMs and is placed four times
+(``u_bank0`` to ``u_bank3``). The top ``lwaftr_top`` holds everything else
+and four SRAMs of its own, so the slice places 4 x 8 + 2 + 2 = 36 macros.
+The first runs of the top used a provisional bank abstract and an
+incomplete engine, so every size, delay and power in this document is
+planned or estimated unless it names the run in ``runs/`` that measured
+it.
+
 Structure
 ---------
 
@@ -35,6 +44,16 @@ Structure
    * - ``lwaftr_engine``
      - configuration packets, responses, shadow, cuckoo search, commit and
        settle, status counters, the table operations
+   * - ``lwaftr_cfg_rx``, ``lwaftr_cfg_tx``
+     - the engine's packet receiver, with room for one whole packet, and
+       its response sender
+   * - ``lwaftr_shadow``
+     - the engine's two shadow SRAMs, their code and their clear after
+       reset
+   * - ``lwaftr_search``
+     - the engine's cuckoo path search over the shadow
+   * - ``lwaftr_settle``
+     - the engine's scan for the batch's slots at a commit
    * - ``lwaftr_bank``
      - the partition: two replicas and the write port
    * - ``lwaftr_bank_replica``
@@ -47,6 +66,9 @@ Structure
    * - ``lwaftr_sram_256x128``, ``lwaftr_sram_2048x39``,
        ``lwaftr_regfile_64x64``
      - wrappers of the kit's macros
+
+The sizes, field positions, codes and opcodes common to these modules are
+in the package ``lwaftr_pkg``, and the hash matrices in ``lwaftr_h3_pkg``.
 
 Pipeline
 --------
@@ -113,6 +135,242 @@ one cycle.
 
 The tag, the IPv6 source and a map-miss flag travel beside the lookup in
 the ingress delay line from U0 to T6 and in the prefix unit to T8.
+
+Latency
+~~~~~~~
+
+The latency is the same in both directions and does not depend on the
+table. We count it in three parts. Forming the key takes three edges (U0 to
+T0, edge n + 3), the bank access takes six (T6 at edge n + 9), and the
+prefix table and the output stage take two (T8 at edge n + 11). That gives
+3 + 6 + 2 = 11 edges from the accepting edge to the output register. The
+downstream direction has no spoof compare, but it reads the prefix table
+too, so it keeps T7 and T8 and comes out at the same edge. A map miss runs
+down the same pipeline with its valid cleared at T0, so its answer also
+leaves at n + 11 and the outputs stay in order.
+
+Bank access
+~~~~~~~~~~~
+
+The bank access runs from the top's hash register (T0) to its merged
+result register (T6) and takes six cycles for every bank. One cycle is the
+crossing out over the crossbar (T0 to the bank's port register T1), four
+are inside the bank (T1 to its result register T5) and one is the crossing
+back (T5 to T6). The crossbar has no register of its own, so each crossing
+must fit in one cycle over the longest route, which is about 300 um (see
+Crossbar routes).
+
+If a crossing cannot fit, a register is added on the crossbar and the bank
+gives the cycle back by merging T3 and T4, so the access stays at six
+cycles. The four banks are one hardened design, so the merge would apply to
+all of them and the near banks would get the added register as well. The
+merge is not cheap. By the estimates below, SRAM read, syndrome,
+correction and compare together need about 1,030 ps against the 970 ps
+that the cycle leaves after uncertainty, so we measure the crossings in the
+placed trial of the bank before anything is added (see Risks).
+
+.. list-table:: Stage estimates at SS, 0.63 V, 100 C (not yet timed)
+   :header-rows: 1
+
+   * - path
+     - available
+     - estimate
+   * - T0 to T1, out over up to 300 um of M6
+     - 600 ps outside the bank, 400 ps inside
+     - about 250 ps outside
+   * - SRAM read, read data to the capture flops, syndrome (T3)
+     - 970 ps
+     - about 580 ps
+   * - correction, 48-bit key compares, view rule (T4)
+     - 970 ps
+     - about 450 ps
+   * - T5 to T6, back to the merge
+     - 450 ps inside the bank, 550 ps outside
+     - about 400 ps outside
+
+The SRAM figure rests on the macro's typical-only view (218 ps from clock
+to read data, 240 ps with the 10% derate), so it is an estimate until the
+first run with real parasitics. The crossing figures assume repeated M6
+wire at the platform's estimate of 11.9 ohm/um and 0.18 fF/um.
+
+Tables
+------
+
+Slot word
+~~~~~~~~~
+
+A table slot is one 128-bit SRAM word. Its fields and its (128,120) Hsiao
+code are given in full in the interface document (section "Hash and
+table"). The bank stores and returns words as they are, and check bits are
+computed by the engine (``lwaftr_secded128_enc``) before a write, so a raw
+write can plant any error.
+
+Two properties of the code matter for the design. The all-zero word is a
+valid codeword with state 00, so a cleared slot reads as free. The
+all-ones word is also a valid codeword (each check bit covers 63 data bits,
+an odd number), and it decodes as a live entry. Gate-level simulation
+and silicon start the SRAMs at all ones or at random, so we clear the
+table after every reset (see Reset and clear).
+
+As an example, the entry for key ``0xC000_0201_0023`` with prefix index 5,
+interface ID ``0x0000_C000_0201_0023`` and state 10 has check byte ``0x0D``
+and is stored as the word ``0x0D80_0030_0000_8040_08C5_C000_0201_0023``.
+
+Hash
+~~~~
+
+Each bank has its own H3 hash of the 48-bit key to one of 256 buckets. The
+bucket bit j of bank b is the XOR of the key bits i whose row
+``H3_ROWS[b][i]`` has bit j set, so each bucket bit is an XOR tree of at
+most 48 inputs with no carry. Each direction has its own ``lwaftr_hash``,
+which computes the key's four buckets between U2 and T0.
+
+The four 48 x 8 matrices are data, generated by ``scripts/gen_h3.tcl``
+into ``rtl/lwaftr_h3_pkg.sv``. The script draws nonzero rows from a 32-bit
+xorshift generator with a fixed seed, so the package is the same on every
+run. The reference model and the testbench read the same package. To
+regenerate it::
+
+   tclsh scripts/gen_h3.tcl rtl/lwaftr_h3_pkg.sv
+
+Any change to the matrices moves every entry, so it is a change of the
+design and never of the configuration.
+
+Example: key ``0xC000_0201_0023`` (address 192.0.2.1, PSID 0x23) has ones
+at bits 0, 1, 5, 16, 25, 46 and 47. In bank 0 those rows are 5f, 3a, ff,
+1d, 86, cf and 07, whose XOR is c9. The key's four buckets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - 0
+     - 1
+     - 2
+     - 3
+   * - bucket
+     - 0xc9
+     - 0xfb
+     - 0x3a
+     - 0xdc
+
+Port-set map
+~~~~~~~~~~~~
+
+The rule format, the match order, the PSID and the example of a system
+port are in the interface document (section "Port-set map"). Each rule is
+a ``rule_t`` of 48 bits. The portset unit keeps two sets of 16, current and
+staged, in 1,536 flops in the west strip.
+
+At U1 every rule of the set that the request's view selects compares the
+first L bits of its prefix with the address, and a priority encoder takes
+the lowest-numbered valid match. At U2 the port is shifted right by
+16 - a - k and masked to k bits. Three cases give a map miss instead of a
+key: no rule matched, the rule has a + k > 16, or a > 0 and the first a
+bits of the port are zero. The last case is the exclusion that RFC 7597,
+section 5.1, requires. With a > 0 the ports whose first a bits are zero
+(0 to 1023 when a = 6) belong to no port set.
+
+Example: rule 0 is 192.0.2.0/24 with a = 6 and k = 6. An upstream request
+from 192.0.2.1, port 0x1234, has PSID 0x23 and key ``0xC000_0201_0023``,
+the key of the hash example above. The same address with port 53 is a map
+miss.
+
+Shadow
+------
+
+The shadow holds one 39-bit word for each of the 4,096 slots, a (39,32)
+Hsiao code whose data columns are the first 32 weight-3 values of 7 bits
+in increasing order. Data bits 7:0, 15:8 and 23:16 are the entry's bucket
+in the three other banks in increasing bank order, bits 25:24 the slot's
+state, and bits 31:26 zero. The slot of bank b, bucket u and slot s is
+shadow word ``b * 1024 + u * 4 + s``. Words 0 to 2047 (banks 0 and 1) are
+in the first 2048x39 SRAM and words 2048 to 4095 in the second.
+
+The check bits are word bits 38:32. Example: if the entry of the hash
+example is placed in bank 2, bucket 0x3a, slot 1, its shadow word is
+number 2 x 1024 + 0x3a x 4 + 1 = 2,281, address 233 of the second SRAM.
+Its data are 0x02DCFBC9 (buckets c9, fb and dc of banks 0, 1 and 3, state
+10) and its check bits 0x20.
+
+Generations and views
+---------------------
+
+Every slot carries a state ``{staged, current}``, and every request carries
+a view stamped at U0. A slot can hit only when its state ANDed with the
+view is not zero, which gives the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - seen with view 01 (current)
+     - seen with view 10 (staged)
+   * - 11
+     - live
+     - yes
+     - yes
+   * - 10
+     - added in the open batch
+     - no
+     - yes
+   * - 01
+     - deleted in the open batch
+     - yes
+     - no
+   * - 00
+     - free
+     - no
+     - no
+
+Outside a commit the slice stamps view 01, so lookups see the current
+generation while the engine builds the next one. The engine itself looks
+keys up with view 10, so it sees the next generation, including what the
+open batch has already done. The rules follow the same view, so a request
+is mapped by the rule set of the generation that it searches, and a rule
+change and the bindings that it re-keys are published together.
+
+A commit flips the stamped view to 10 between two request cycles, which
+publishes the whole batch at once. The flip waits until the batch's last
+table operation has passed T2, so that no request stamped 10 can read the
+table ahead of that write. The engine then settles the batch by rewriting
+10 as 11 and 01 as 00, which changes nothing that view 10 sees, copies the
+staged rules to the current set and flips the view back to 01.
+
+The view can only return to 01 when no 10 or 01 slot is left, and it
+waits in the same way for the settle's last write to pass T2. The shadow
+alone cannot tell, because it is updated when a write is started, six
+edges before the SRAM. Because every later change waits for the view, the
+settle must end even when a slot is lost. A slot whose two copies of one
+half are both uncorrectable is therefore written 00 and counted.
+
+The commands, their answers and the ordering against lookups are in the
+interface document (sections "Commit" and "Ordering"). The search, the
+settle and their worst-case times are in the update engine document. The
+update protocol models document gives the model checks behind these rules
+and the case that showed each one.
+
+Reset and clear
+---------------
+
+The slice has one clock and one reset, so a reset always covers the whole
+slice. The ready flops take ``rst_n`` directly and fall at the first edge
+that samples it low. Everything else takes the registered copy
+``core_rst_n`` (see Internal interfaces), so every request, beat and
+response in flight is dropped one edge later, including a request
+accepted on the edge that lowered the readies.
+
+The clear follows the reset. Each bank writes zero to its eight SRAMs at
+all 256 addresses in parallel (256 cycles), and the shadow writes zero to
+both of its SRAMs at all 2,048 addresses (2,048 cycles). Both start from
+the same reset, so the shadow clear always ends last, and its
+``clear_done`` releases the readies. Because the ready flops also take
+``rst_n`` and ``core_rst_n``, a reset of a single cycle holds them low
+until the clear has ended. Reset clears the rules, the batch, the view
+(01) and the status counters. The prefix table is not cleared, so the
+configuration software must write every prefix that a binding will use
+(see the integration notes).
 
 Internal interfaces
 -------------------
@@ -204,13 +462,562 @@ Top to engine
 A LOOKUP result never reaches the downstream outputs, and a READ result
 reaches neither output.
 
-Shadow
-------
+Floorplan
+---------
 
-The shadow holds one 39-bit word for each of the 4,096 slots, a (39,32)
-Hsiao code whose data columns are the first 32 weight-3 values of 7 bits
-in increasing order. Data bits 7:0, 15:8 and 23:16 are the entry's bucket
-in the three other banks in increasing bank order, bits 25:24 the slot's
-state, and bits 31:26 zero. The slot of bank b, bucket u and slot s is
-shadow word ``b * 1024 + u * 4 + s``. Words 0 to 2047 (banks 0 and 1) are
-in the first 2048x39 SRAM and words 2048 to 4095 in the second.
+Bank partition
+~~~~~~~~~~~~~~
+
+The bank places its two replicas side by side, upstream in the west half
+and downstream in the east half. Each replica has a vertical logic channel
+with a column of two SRAMs on each side, and every SRAM's pin edge faces
+its channel. The kit's SRAMs have all their signal pins on the west edge
+(M4), so the west column of each replica is placed MY and the east column
+R0, and the two middle columns stand back to back. A band along the south
+edge carries the port registers and the write bus to both channels.
+
+::
+
+   +------+---------+------+------+---------+------+
+   | SRAM |         | SRAM | SRAM |         | SRAM |
+   |  MY >| channel |< R0  |  MY >| channel |< R0  |
+   +------+   up    +------+------+  down   +------+
+   | SRAM |         | SRAM | SRAM |         | SRAM |
+   |  MY >|         |< R0  |  MY >|         |< R0  |
+   +------+---------+------+------+---------+------+
+   | south band: port registers, write bus         |
+   +-----------------------------------------------+
+    up_*   wr_*             clk        dn_* pins
+
+The band is needed because the SRAMs block M1 to M4 and M5 is vertical in
+this kit. Nothing can cross an SRAM horizontally below M6, and the bank
+routes only up to M5, so the two channels can only meet below the SRAMs.
+The data flow in each channel is vertical. Requests rise from the band to
+the address pins at the top of each SRAM's pin edge, read data leave the
+lower 37 um of the edge into the capture flops and correctors beside it,
+and results fall back to the port.
+
+The first outline follows from the 56% utilization that the
+specification sets for die cost, and from the SRAM height.
+
+.. list-table:: First bank outline (planned)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - SRAM area
+     - 8 x 16.72 x 84 um
+     - 11,236 um2
+   * - logic area
+     - about 20,000 cells at about 0.14 um2, scan flops included
+     - about 2,800 um2
+   * - outline at 56%
+     - (11,236 + 2,800) / 0.56
+     - about 25,060 um2
+   * - height
+     - south band 8 um and two SRAMs of 84 um
+     - 176 um
+   * - width
+     - four SRAM columns of 16.72 um and two channels of 38 um
+     - 142.88 um
+   * - outline
+     - 142.88 x 176 um (143 x 176 in round figures)
+     - 25,147 um2
+   * - utilization
+     - 14,036 / 25,147
+     - 55.8%
+   * - aspect
+     - 176 / 142.88, against the limit of 1.3
+     - 1.23
+
+The height is fixed by the SRAMs, so the channel width is what is left
+for the area, and 25,060 / 176 = 142.4 um gives channels of about 38 um.
+
+Current bank outline
+~~~~~~~~~~~~~~~~~~~~
+
+The first placed trials of the bank (run ``bank-crossings``) changed two
+of these figures. About 310 nets cross between the replicas (the write
+data and its controls, the two read halves that ``wr_swap`` exchanges,
+and the clear and scan nets), and they can only cross in the band. With
+an 8 um band, global routing overflowed in 9,693 gcells over the
+back-to-back middle columns, where only M5 crosses an SRAM. The fix took
+an 11 um band, a buffer per replica for each write bit at the foot of its
+channel, no pins and no rows below the middle columns, after which global
+routing converged with no overflow. The logic also came out smaller than
+the first estimate, so the outline is no longer set by utilization. The
+height is fixed by the SRAM stack and the band, and the aspect limit of
+1.3 then sets the narrowest width.
+
+.. list-table:: Current bank outline (planned, from the floorplan settings)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - core height
+     - 2 x 84 + 11 = 179 um, rounded up to 663 rows of 0.27 um
+     - 179.01 um
+   * - die height
+     - one row of margin at the north and south edges, so that the outer
+       rails and their vias lie inside the die
+     - 179.55 um
+   * - channels
+     - the narrowest that keeps the aspect at or below 1.3
+     - 2 x 35.65 um
+   * - die width
+     - 66.88 + 71.3 um, rounded up to sites of 0.054 um
+     - 138.186 um
+   * - aspect
+     - 179.55 / 138.186
+     - 1.299
+
+The utilization now follows from the outline. It was 53.8% at placement in
+run ``bank-crossings``, below the 56% aim, and the way back to about 55% is
+under Risks. The taller bank grows the top by
+twice its extra height (see Top).
+
+Bank pins
+~~~~~~~~~
+
+All bank pins are on the south edge, on M5, which is vertical with a
+0.048 um pitch. The pin count with ``SLOTS`` = 4 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``up_req_*``, ``dn_req_*``
+     - 59, 59
+   * - ``wr_*``
+     - 143
+   * - ``up_res_*``, ``dn_res_*``
+     - 78, 78
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+   * - ``clk``, ``rst_n``
+     - 2
+   * - total
+     - 436
+
+On every track the pins would need 436 x 0.048 = 21 um. The edge is about
+138 um long, or more than six tracks per pin, which leaves room to keep the
+pins off the M5 supply straps and to put each group below the logic that it
+feeds. No pin lies below the back-to-back middle columns, because that part
+of the band carries the nets between the replicas (run ``bank-crossings``).
+The upstream request and result pins (137) and the write port (143) lie
+below the west half, the downstream pins below the east half, and the clock
+pin at the centre, between the two replicas' trees. Each scan chain has its
+input and output in the eighth of the edge where its flops lie. The bank
+floorplan document gives the regions. The supply pins are the M5 straps
+themselves (see Power).
+
+Channel width
+~~~~~~~~~~~~~
+
+Four SRAMs face each channel, each with 267 signal pins at a 0.288 um
+pitch along its 84 um edge, so the channel edges are the densest part of
+the bank. The logic alone would fit in narrower channels, since it fills
+less than a fifth of their area. We keep them open for the pin escapes,
+the capture flops and the syndrome trees, which all crowd the lower part
+of each pin edge. Placement that packs macros and logic tightly to save
+wire tends to create routing hotspots, and a more even spread of the
+macros avoids them at little cost in wire (DiffPlace: A Conditional
+Diffusion Framework for Simultaneous VLSI Placement Beyond Sequential
+Paradigms, abstract).
+
+The first outline gave 38 um from the area. The aspect limit now holds
+the channels at 35.65 um, and their congestion at the pin edges is read
+in every bank run. Each micron added to a channel costs 4 um of top
+width. With the taller bank the top has about 17 um of width to spare
+(see Top), so the channels could widen by up to about 4 um each before
+the die grows, at the cost of the bank's utilization.
+
+Top
+~~~
+
+The top is square. The four banks stand in a 2 x 2 cluster with 4 um
+between the columns. The north row (``u_bank0``, ``u_bank1``) is placed R0
+and the south row (``u_bank2``, ``u_bank3``) MX, so all four port edges
+face an 8 um spine between the rows. The crossbar runs along the spine on
+M6 over the banks' port edges, with drops on M7 and M5.
+
+A west strip of about 20 um holds the ingress, the rules, the port-set
+maps and the hashes, and feeds the spine's west end. An east strip holds
+the merge, the prefix table, the output registers, the update engine and
+the two shadow SRAMs, which are stacked against the east edge with their
+pins facing west. The stack is 2 x 166.6 = 333.2 um tall and 20.33 um
+wide. The first outline gave the east strip about 50 um, so about 30 um of
+logic stood beside the stack, and the current bank leaves it about 67 um
+(see the tables below). The two
+prefix register files stand against the cluster's east edge, one on each
+side of the spine, with their pins facing east into the merge and output
+logic. Requests enter on the west edge and results leave on the east
+edge, over the shadow SRAMs on M6. The configuration port is on the south
+edge below the east strip. The coordinates of every macro and pin are in
+the top floorplan document.
+
+.. list-table:: First top outline (planned)
+   :header-rows: 1
+
+   * - axis
+     - derivation
+     - value
+   * - width
+     - 20 + 142.88 + 4 + 142.88 + 50
+     - 359.76 um
+   * - height
+     - 176 + 8 + 176
+     - 360 um
+   * - outline
+     - square
+     - 360 x 360 um
+   * - bank cluster
+     - 289.76 x 360 um
+     - 290 x 360 um
+
+The first outline had no slack in either axis. Each micron of bank height
+adds 2 um to the top's height, and each micron of channel width adds 4 um
+to its width (two channels in each of two banks). With 42 um channels,
+for example, the top would be 375.76 um wide and, kept square, 9% larger
+in area. If the bank widens a little, the east strip's logic beside the
+shadow narrows first, and the die keeps its size. The height has no such
+reserve, so any growth in bank height grows the die in both axes.
+
+The top's floorplan run with a provisional bank abstract of 143 x 176 um
+(``top-floorplan-outline``) rounded the core up to whole rows of 0.27 um
+and added one row on every side, for a die of 360.72 um square. The
+floorplan script takes the bank's size from its abstract, so the outline
+follows the bank.
+
+.. list-table:: Top outline with the current bank (planned)
+   :header-rows: 1
+
+   * - axis
+     - derivation
+     - value
+   * - height
+     - 179.55 + 8 + 179.55
+     - 367.1 um
+   * - width needed
+     - 20 + 138.186 + 4 + 138.186 + 50
+     - 350.4 um
+   * - outline
+     - square, rounded to rows with one row of margin
+     - about 367.7 um
+   * - east strip
+     - what the square leaves beside the cluster
+     - about 67 um
+
+The bank grew 3.55 um in height, so the top grew 7.1 um, which is 4% more
+die area than the first outline. The width now has about 17 um to spare,
+which goes to the east strip.
+
+Crossbar routes
+~~~~~~~~~~~~~~~
+
+The table gives planned Manhattan distances, with the current bank, from
+the hash registers at the spine's west end and to the merge registers at
+the west side of the east strip, for the middle of each bank's pin
+region. The upstream region is about 17 um wide and the downstream region
+about 52 um, so their far pins add up to about 8 and 26 um. The
+south row mirrors the north row, so ``u_bank2``
+matches ``u_bank0`` and ``u_bank3`` matches ``u_bank1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - ``u_bank0``, ``u_bank2``
+     - ``u_bank1``, ``u_bank3``
+   * - hash register to the upstream pins
+     - 17 um
+     - 160 um
+   * - hash register to the downstream pins
+     - 121 um
+     - 263 um
+   * - upstream result pins to the merge
+     - 288 um
+     - 146 um
+   * - downstream result pins to the merge
+     - 184 um
+     - 42 um
+
+The longest routes are the downstream request to ``u_bank1`` and
+``u_bank3`` and the upstream result from ``u_bank0`` and ``u_bank2``, both
+about 290 um to the far pin and about 300 um with detours. The write port
+is loaded from the engine through a hold register, and both hops are full
+cycles, so its register can sit near the middle of the spine, within about
+110 um of every bank's write pins.
+
+Clocking and scan
+-----------------
+
+The slice has one clock, ``clk``, at 1.0 GHz in function and 100 MHz in
+scan shift. Its pin is on the west edge at the spine. The top's clock tree
+runs along the spine, where the clock pins of all four banks lie on their
+port edges. Each bank has its own tree, built in its own run, and the top
+balances its flops to the banks' insertion delay as the banks' timing views
+give it. The clock pins of the top's four SRAMs are taken off the tree
+before it is built and hung on the register tree afterwards, because the
+tree builder would otherwise put them on a separate macro tree and clock
+them well before the flops.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred in synthesis, with
+their SE pin on ``scan_en``, so every gate is open in shift. Every flop is
+scan-replaced. The bank has 8 chains and the top 16, and each top chain
+passes through two chains of one bank. Top chain i runs through chains
+2j and 2j + 1 of bank i / 4, with j = i mod 4, so four top chains serve
+each bank and all chain wiring to a bank stays at its port edge. The
+top's own flops are stitched into the same 16 chains. The SRAM chip
+enables are held off while ``scan_en`` is high, so shifting never writes a
+macro.
+
+Shift runs at 100 MHz (10 ns), and the scan ports have 40% of that period
+outside the slice. ``scan_en`` is held by mode, 0 in function and 1 in
+shift.
+
+Power
+-----
+
+Grid
+~~~~
+
+Supply straps carry current down through vertical layers only, because
+the cell rails on M1 and M2 are horizontal like M8, and a stack from a
+horizontal strap lands only on the rails directly below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+   * - bank
+     - M1 and M2 rails, vertical M5 straps that take vias from the rails
+       and cross the SRAMs' M4 supply pins. The M5 straps are the bank's
+       supply pins.
+   * - top
+     - M1 and M2 rails in the strips and the spine, vertical M5 straps
+       there that take the rail vias, an M5 macro grid over the shadow
+       SRAMs and the register files, M8 and M9 straps over the whole die,
+       and via stacks from M8 to the top's M5 straps, to the banks' M5 pins
+       and to the macro grid.
+
+M6 and M7 carry the crossbar and the results, so only the stacks pass
+through them. Strap widths and pitches are set in the floorplan documents
+of each level.
+
+IR drop
+~~~~~~~
+
+A bank cell sees the drop of the top's grid at the bank's pins plus the
+drop of the bank's own grid, so the 3% that the specification allows per
+rail is split, 2.0% to the top and 1.0% to the bank. The top's grid
+carries the whole slice's current from the bumps down to M5, while the
+bank's path from its M5 straps to its rails is a few microns long, so the
+top takes the larger share. We size the top's straps for about 1.5%, so
+that the top keeps half a percent of its share for the estimated SRAM
+powers and for the chip's real bump positions.
+
+The drop is fed from the chip's bump array. Each rail's bumps are modelled
+on a 50 um lattice, the VDD and VSS lattices offset by 25 um, and each bump
+is a 16 um pad whose source points lie on the M9 straps under it. Read as
+one source point per bump, the same lattice gives about 3.1% at 1.8 W/mm2
+over the banks (estimated), over the top's share, so the pads are modelled
+with their width.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Every table SRAM runs at full rate, since the upstream and downstream
+lookups of each cycle read all slots of their buckets in all four banks. The
+SRAM powers are the specification's estimates. The logic figures are our
+estimates, until the workload run gives the activity for a measured figure.
+
+.. list-table:: Power at full rate (estimated)
+   :header-rows: 1
+
+   * - item
+     - count
+     - each
+     - total
+   * - 256x128 SRAM
+     - 32
+     - 5 mW
+     - 160 mW
+   * - 2048x39 SRAM
+     - 2
+     - 3 mW
+     - 6 mW
+   * - 64x64 register file
+     - 2
+     - 1 mW
+     - 2 mW
+   * - bank logic and clock
+     - 4
+     - about 6 mW
+     - about 24 mW
+   * - top logic and clock
+     - 1
+     - about 8 mW
+     - about 8 mW
+   * - slice
+     -
+     -
+     - about 200 mW
+
+Over the slice's square of about 368 um that is about 1.5 W/mm2. A bank
+draws about 46 mW on 24,812 um2 (138.186 x 179.55 um), or about
+1.9 W/mm2, so the density peaks over the banks. The logic figures date
+from the first estimate of 20,000 cells per bank and are likely high.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, and
+every minimum delay is 0 ps. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps at both levels. The last column is what the level keeps
+for its own side of the path in function mode, after the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - outside
+     - driver, load
+     - inside
+   * - top
+     - ``us_req_*``, ``ds_req_*`` in, readies out
+     - 400 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - 570 ps
+   * - top
+     - ``us_vdt_*``, ``ds_res_*`` out
+     - 450 ps
+     - 20 fF
+     - 520 ps
+   * - top
+     - ``cfg_*`` both ways, ``rst_n`` in
+     - 550 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - 420 ps
+   * - top
+     - ``scan_*``
+     - 40% of the period
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - 5,970 ps in shift
+   * - bank
+     - all inputs
+     - 600 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - 370 ps
+   * - bank
+     - all outputs
+     - 550 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - 420 ps
+
+Every top output comes straight from a flop and the request inputs go
+straight into U0, so those budgets hold little more than the wire to the
+pin. ``rst_n``
+arrives 550 ps into the cycle, which is why the ready flops take it as a
+data input and no gate after the flop combines the two. The bank keeps
+registers at its pins (T1 and T5), so its inside share is short and the
+top gets most of each crossing (see Bank access).
+
+Flat timing
+~~~~~~~~~~~
+
+Budgets let each level close alone, but the slice is signed off on flat
+timing across both levels. The project's flat timing script reads the
+top's final netlist with the netlist of every bank instance, each with the
+extracted parasitics of that instance, and times both modes at the slow
+and the fast corner. Setup and hold must close in all four instances. We
+close the bank's own hold with a few picoseconds to spare, because flat
+timing sees each instance with the clock arrival that the top gives it.
+The script has not run yet.
+
+Cells and layers
+----------------
+
+Vt mix
+~~~~~~
+
+LVT is the primary flavour and gives the flops and the clock buffers. RVT
+stands beside it for paths with slack, and SLVT is used only where a path
+needs it. SLVT must stay at or below 25% of the cells at each level,
+counted separately for the bank and for the top. The paths that need it
+most are the SRAM read to T3 and the correction and compare stage, which
+lie in the bank, so the bank's share is the one to watch.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - supply
+   * - bank
+     - M1 to M5
+     - M1, M2 rails and M5 straps
+   * - top, outside the banks
+     - M1 to M7
+     - M1, M2 rails, M5 straps and macro grid, stacks through M6 and M7
+   * - top, over the banks
+     - M6 and M7 only
+     - M8 and M9 straps, stacks down to the banks' M5 pins
+
+The crossbar uses M6 along the spine and M7 and M5 for the drops to the
+banks' pins. M8 and M9 carry only power.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - what we do
+   * - Slot count. ``SLOTS`` is planned at 4 and may be 3 to 5. With 5
+       each replica has five SRAMs, the shadow needs a third 2048x39, the
+       bank needs a new floorplan and the slot fields grow to 3 bits.
+     - The RTL is written for ``SLOTS`` with ``SLOT_W`` = clog2(``SLOTS``).
+       A size of 5 is planned, with its own floorplan, only if the first
+       cell count calls for it. The bank floorplan document reports the
+       first bank synthesis well below its estimate, so 4 stays.
+   * - Congestion at the SRAM pin edges. Four SRAMs of 267 pins face each
+       channel, and the capture flops and syndrome trees crowd the same
+       place, while the SLVT cap limits how much faster the logic can be
+       made.
+     - The channels are read in every bank run. They can widen by about
+       4 um each before the top grows (see Channel width).
+   * - Bank utilization. The SRAM stack and the 11 um band set the bank's
+       height, and the aspect limit its width, so the utilization falls
+       below the 56% aim.
+     - Nearly half of the band's crossings are the read halves that
+       ``wr_swap`` exchanges between the replicas. Doing that exchange in
+       the top's merge instead would let the band return to 8 um and the
+       utilization to about 55%. It changes the bank's ports, the merge
+       and the interface document, so it is an architecture change and
+       gets the same design review as the plan before it is taken up.
+   * - Bank height. The die is twice the bank's height plus the spine.
+     - Any growth in height grows the die. The current bank already adds
+       7.1 um to the top (see Top).
+   * - Typical-only SRAM views. The macros' views exist only at the
+       typical corner.
+     - Their cell delays get a 10% derate in both directions, and every
+       figure that rests on them is an estimate.
+   * - A crossing that does not fit one cycle.
+     - T3 and T4 merge inside the bank and a register goes on the
+       crossbar, as described under Bank access. By the present estimates
+       the merged stage is about 60 ps over, while T4 and T5 together
+       (about 450 ps plus the slot select) would fit. The placed trial
+       decides which stage gives the cycle back.
