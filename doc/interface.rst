@@ -483,9 +483,11 @@ Reset
 -----
 
 ``rst_n`` is sampled at rising edges and may be low for a single cycle.
-The ready outputs fall at the first edge that samples ``rst_n`` low. Every
-request or beat in flight, including one accepted at that edge, is
-dropped, and no output follows for it. Reset clears the rules, the batch,
+The ready outputs fall at the first edge that samples ``rst_n`` low, edge r.
+Every request or beat in flight at edge r, including one accepted at that
+edge, is dropped, and no output follows for it. An answer loaded at edge r
+itself (for a request accepted at edge r - 11) still appears, because the
+core takes the reset one edge later. Reset clears the rules, the batch,
 the view (01) and the status counters, and then the table: every slot of
 every bank and every shadow word is written zero, which takes 2,048
 cycles. ``us_req_ready``, ``ds_req_ready`` and ``cfg_in_ready`` stay low

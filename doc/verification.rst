@@ -1,0 +1,285 @@
+Anole-LWAFTR verification plan
+==============================
+
+The slice is verified at its top level by one self-checking testbench,
+``lwaftr_tb``, which instantiates ``lwaftr_top`` once as ``dut`` with the
+kit macros' simulation models. The bench is written from the interface
+document and the specification alone, and it takes nothing from the RTL
+but the H3 rows of ``lwaftr_h3_pkg``. It reads no file, writes no file and does not look inside the design, so the
+same bench runs on the RTL, on the netlists and on mutants.
+
+Reference model
+---------------
+
+The model is the package ``lwaftr_ref_pkg``. It has its own (128,120) and
+(39,32) Hsiao codes, the H3 hash, the port-set map with current and staged
+rules, and the engine's behaviour for every command. It keeps the table as
+the SRAMs would hold it, one 128-bit word per slot of each replica, so a
+planted ECC error or a raw write is modelled exactly as stored. Beside the
+words it keeps the engine's own records, the shadow words, which decide
+where a new entry goes and which moves the search finds. A lookup answer is
+computed by decoding the key's 16 candidate words of the replica that the
+direction reads, with the view and rules that the request was stamped
+with.
+
+The model applies each command when its last beat is accepted, and keeps
+every change that a lookup can see (a word, a prefix, a view switch) with
+the edge of that beat and the edge of the command's response. A request
+accepted up to the last beat must see the state before the change, and one
+accepted after the response must see the state after it. In between, the
+interface document leaves the order free, so the bench accepts the answer
+of any state in command order. The one exception is a commit's view switch.
+Once any request has been answered from the new generation, no request
+accepted later, in either direction, may be answered from the old one, and
+two requests accepted at the same edge must agree.
+
+The path of a cuckoo move is not fixed by the interface. The model takes
+the shortest path and, among paths of equal length, the first in bank and
+slot order, as the update engine document describes. When the design
+reports another slot for the new entry, the bench takes the slot from the
+response and reads the moved entries back with binding reads, checking
+each one against its key and data.
+
+What is checked
+---------------
+
+Every output is checked at every edge after the first reset:
+
+* ``us_vdt_valid`` and ``ds_res_valid`` are high exactly in the cycle after
+  the eleventh edge that follows each accepted request, in order, and low
+  otherwise.
+* Tags, verdict codes, ``ds_res_hit`` and ``ds_res_b4`` (zero without a
+  hit) match the model.
+* Outside reset and the clear, ``ds_req_ready`` is low for single cycles at
+  least 32 cycles apart, only while a command is in progress and never
+  while a response has waited more than 8 cycles. ``us_req_ready`` is low
+  only together with ``ds_req_ready``. The number of low cycles of
+  ``ds_req_ready`` must equal the table operation counter of every status
+  read.
+* After the first edge that samples ``rst_n`` low, all three readies are
+  low and stay low for at least 2,048 cycles after the reset ends, and
+  rise within 64 cycles of that.
+* Response packets match the model beat by beat, including the last flag,
+  and a beat that waits on ``cfg_out_ready`` does not change.
+
+A request accepted eleven edges before the reset edge has its answer loaded
+at that edge. The bench accepts that answer or its absence, and checks its
+tag if it appears. Every later answer of a request accepted up to the
+reset edge is an error.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench. All start with a reset of
+three cycles and the clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=lookup``
+     - Rules with a = 6 and k = 6, a = 4 and k = 8, a + k = 18, k = 0, a
+       /32 with a = 8, an invalid rule and a /16 rule behind a /24 one,
+       bindings under each, then traffic with forward, spoofed and
+       no-binding answers both ways.
+       Probes of port 0x1234 (PSID 0x23), port 53 and 0x03FF (system ports,
+       while the key of PSID 3 is bound), an address without a rule and the
+       full-address rule. Binding reads, a prefix rewritten under traffic,
+       a binding re-pointed to a new prefix and a replace, each across a
+       commit. At the end every rule slot is written with its own offset
+       and length, so that every PSID shift from 0 to 15 occurs, and
+       probed through two bindings.
+     - DR-5, port-set map, verdicts, prefix write ordering
+   * - ``+test=cuckoo``
+     - Model figures first. Three clusters of 16 keys, made from the H3
+       rows so that their four buckets are full, chained by bridge keys to
+       one empty bucket. Adds then need one, two and three moves under
+       traffic on every clustered key, and two more adds find no path
+       (a new key, and a replace of a live key, which must stay live after
+       the commit). Then a replace with a place, deletes of a live (11)
+       and of an added (10) entry, a second delete, two adds of one key in
+       a batch and binding reads of every state.
+     - DR-2, R2-3, moves, table full
+   * - ``+test=commit``
+     - Twelve port-set bindings under a rule with a = 4 and k = 6. One batch
+       changes the rule to k = 7 and re-keys every binding into two, with
+       other adds, deletes and replaces. Both request ports are valid in
+       every cycle through four commits, an empty one and one that changes
+       only a rule. Every port of the re-keyed rule must be forwarded in
+       both generations.
+     - DR-6, generation switch
+   * - ``+test=ecc``
+     - Double errors planted by raw write in the key, state, prefix index,
+       interface ID and check bits of each replica in turn, with probes
+       both ways and a binding read past the damaged upstream half, then
+       restored. The same with a second copy of the entry in a higher bank,
+       which must answer. Single errors left in place. A damaged
+       downstream copy refuses add and delete (status damaged). A damaged
+       free candidate slot refuses an add downstream and gives table error
+       upstream. A live key with both copies damaged. A settle with one
+       copy damaged in either replica, and one with both (slot lost and
+       counted).
+     - R2-1, R2-2, DR-4
+   * - ``+test=config``
+     - Responses held back for 700 and 300 cycles with commands queued,
+       random ``cfg_out_ready`` and gaps in ``cfg_in_valid``. Unknown
+       opcodes, short and long packets of each command, a rule with L > 32,
+       raw writes with slot 4 and 7 or no replica, aimed at a live slot,
+       and unused header bits set. At the end every rule slot is written
+       with a full 16-bit PSID (k = 16) and probed through its binding.
+     - ordering of responses, malformed and bad arguments
+   * - ``+test=reset``
+     - A one-cycle reset with responses held back and all valids high, a
+       five-cycle reset in the middle of a settle and a two-cycle reset
+       during the clear. Before the first, two live entries are written
+       behind the engine (one of them the all-ones word). After each clear
+       the request held across the reset is answered as a map miss, a
+       status read gives zero counters, and the entries written before are
+       gone.
+     - DR-1, DR-3, R2-4
+   * - ``+test=workload``
+     - 1,024 keys under four /24 rules with a = 6 and k = 6. Both request
+       ports are valid every cycle, mostly with bound keys (3% spoofed, 8%
+       random), and the configuration port adds, replaces and deletes
+       without pause with a commit every 64 changes. Status reads at both
+       ends of a window of at least 16,384 cycles give the figures below.
+       This run also gives the activity for power.
+     - throughput, DR-8
+
+Review findings and protocol cases
+----------------------------------
+
+The design review's findings that the bench can see, and the test cases of
+the update protocol models, are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - case
+     - run
+     - how
+   * - DR-1
+     - reset
+     - Live entries written behind the engine (one of them the all-ones
+       word) are gone after the clear, and every run starts from a clear.
+   * - DR-2
+     - cuckoo
+     - A live key is replaced and then added again in the same batch. The
+       second add answers the new entry's slot with no moves, and after the
+       commit the key has only the last data. A new key added twice in a
+       batch behaves the same.
+   * - DR-3, R2-4
+     - reset
+     - Readies low from the first edge that samples reset until the clear
+       ends, for resets of one, two and five cycles. No answer or response
+       for anything accepted up to the reset edge.
+   * - DR-4, M7
+     - ecc
+     - An added entry with one damaged copy (either replica) is live and
+       correct after the commit, and no slot is counted lost.
+   * - DR-5
+     - lookup
+     - Port 53 and port 0x03FF under a = 6, k = 6 are map misses, though
+       the key of PSID 3 is bound.
+   * - DR-6, M10
+     - commit
+     - The rule and its re-keyed bindings change in one batch, and every
+       request of the rule's ports is forwarded through the commit.
+   * - DR-8
+     - all
+     - ``us_req_ready`` is never low without ``ds_req_ready``, so a LOOKUP
+       costs no upstream slot.
+   * - R2-1
+     - ecc
+     - A double error in the interface ID or check bits alone, with key
+       and state intact, never hits.
+   * - R2-2, M3
+     - ecc
+     - Add and delete past a damaged downstream copy answer damaged. A
+       second add of a staged key whose downstream copy is damaged is
+       refused, and the commit publishes the first add's data.
+   * - R2-3, M2
+     - cuckoo
+     - A replace that finds no place answers table full, and the key stays
+       live with its old data after the commit. A path that starts at the
+       key's own slot cannot be built with four banks, because the slot
+       that the moved entry would enter is itself a candidate, so M2 is
+       run as this case.
+   * - M1
+     - cuckoo
+     - The first victim of a two-move path is lost in both replicas. The
+       add answers damaged, the second victim is still in its slot, and
+       deleting it answers ok and then not found.
+   * - M4, M5
+     - commit
+     - A commit right behind an add, and a batch with an add and a replace,
+       with only those keys requested in every cycle.
+   * - M6
+     - ecc
+     - A replace whose new entry is lost in both replicas at the settle.
+       The key is absent afterwards and the lost-slot counter counts it.
+   * - M8
+     - cuckoo
+     - Only the keys that move are requested during the three-move add.
+   * - M9
+     - cuckoo
+     - A key deleted in the batch keeps its slot, so an add into the full
+       cluster answers table full until the commit and succeeds after it.
+
+Figures
+-------
+
+The workload run prints the accepted requests of each port and the table
+operations per 1,000 cycles over its window (``us_lookups_per_kcycle``,
+``ds_lookups_per_kcycle`` and ``table_ops_per_kcycle``).
+
+The cuckoo run prints figures of the model alone. It fills an empty table
+with random keys until the first add finds no place, with the search of at
+most three moves. The load reached is ``model_load_factor_pct``, the
+longest add is ``model_add_cycles_max`` and the most moves of one add is
+``model_add_moves_max``. We count an add's time as 32 cycles per table
+operation (the LOOKUP, a READ and a WRITE per move, the final WRITE and the
+01 mark of a replace) plus the search, at the engine's step costs of 13
+cycles to expand a node, 6 to descend and 1 to decide. The model fills the
+table to 100% before the first table full, and its longest add is 23,510
+cycles. A table full answer costs the whole search, up to about
+55,000 cycles, which is why the cuckoo run is the longest.
+
+Running the bench
+-----------------
+
+The sign-off bench check builds the bench with Verilator and runs each
+entry of ``plusargs`` in ``designs/lwaftr_top.json``. By hand, from the
+project's root::
+
+   verilator --binary --timing -Wno-fatal --top-module lwaftr_tb -Irtl \
+       rtl/lwaftr_pkg.sv rtl/lwaftr_h3_pkg.sv $(ls rtl/*.sv | grep -v _pkg.sv) \
+       tb/macros/*.v tb/lwaftr_ref_pkg.sv tb/lwaftr_tb.sv
+   obj_dir/Vlwaftr_tb +test=cuckoo +period_ns=1
+
+A run prints ``BENCH PASS`` or ``BENCH FAIL`` last, with a line per error
+that gives the edge, the tag and the expected answer. ``+verbose`` adds a
+line per command and per response, ``+seed=N`` changes the traffic,
+``+errors=N`` sets how many errors end a run (20) and ``+cycles=N`` the
+watchdog (60,000 cycles, 160,000 for the cuckoo run). Each run also prints
+how many answers of each kind it checked and how many requests were
+answered from only the old or only the new generation around a commit, so
+that a run that checks nothing shows.
+
+Not covered
+-----------
+
+The bench does not check scan, which has its own shift simulation, or the
+bank partition's ports, which are tested where the bank stands. The bank's
+own 256-cycle clear is only seen through the slice's readies. The exact
+path of a move is accepted as the design reports it, once the bench has
+read every moved entry back.
+
+Single errors are planted at random bit positions, a few per slot position
+and replica, and not at every bit of every one of the 32 slot positions,
+which would take about 4,000 raw writes. The shadow has no diagnostic
+write, so its error correction is never exercised from the ports.
