@@ -553,15 +553,15 @@ Lookup data is ``[71:70]`` state, ``[69:64]`` prefix index, ``[63:0]``
 interface ID of the hit slot, and zero without a hit. ``err`` is set when
 any slot of the bucket in that replica is uncorrectable.
 
-A read (``wr_read`` = 1) reads the addressed slot of both replicas and
-answers on both result buses with ``res_read`` = 1 and ``res_hit`` = 0.
-The upstream bus carries the key half, ``[71:70]`` state, ``[69:64]``
-prefix index and ``[47:0]`` key. The downstream bus carries the
-interface ID half in ``[63:0]``. With ``wr_swap`` = 0 the key half comes
-from the upstream replica and the interface ID from the downstream
-replica, with ``wr_swap`` = 1 the other way round. Each bus's ``err`` is
-the uncorrectable flag of the replica that gave its half, and unused bits
-are zero.
+A read (``wr_read`` = 1) reads the addressed slot of both replicas, and
+each replica answers on its own result bus with ``res_read`` = 1 and
+``res_hit`` = 0. One replica gives the key half, ``[71:70]`` state,
+``[69:64]`` prefix index and ``[47:0]`` key, and the other the interface
+ID half in ``[63:0]``. With ``wr_swap`` = 0 the upstream replica gives the
+key half, with ``wr_swap`` = 1 the downstream replica does. Each bus's
+``err`` is the uncorrectable flag of its own replica, and unused bits are
+zero. Keeping each answer on its replica's bus means that no result bit
+crosses between the two replicas inside the bank.
 
 A write (``wr_read`` = 0) stores ``wr_data`` unchanged in the addressed
 slot of the replicas that ``wr_replica`` selects.

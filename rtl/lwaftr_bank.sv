@@ -141,14 +141,12 @@ module lwaftr_bank
   // T2 to T4 replicas
   logic up_rep_look;
   logic up_rep_read;
-  logic up_rep_key_half;
   logic up_rep_hit;
   logic [SLOT_W-1:0] up_rep_slot;
   logic up_rep_err;
   logic [RES_DATA_W-1:0] up_rep_data;
   logic dn_rep_look;
   logic dn_rep_read;
-  logic dn_rep_key_half;
   logic dn_rep_hit;
   logic [SLOT_W-1:0] dn_rep_slot;
   logic dn_rep_err;
@@ -172,7 +170,6 @@ module lwaftr_bank
     .op_data(write_word),
     .res_look(up_rep_look),
     .res_read(up_rep_read),
-    .res_key_half(up_rep_key_half),
     .res_hit(up_rep_hit),
     .res_slot(up_rep_slot),
     .res_err(up_rep_err),
@@ -197,21 +194,17 @@ module lwaftr_bank
     .op_data(write_word),
     .res_look(dn_rep_look),
     .res_read(dn_rep_read),
-    .res_key_half(dn_rep_key_half),
     .res_hit(dn_rep_hit),
     .res_slot(dn_rep_slot),
     .res_err(dn_rep_err),
     .res_data(dn_rep_data)
   );
 
-  // half routing of a swapped read
-  logic up_from_dn;
-  logic dn_from_up;
+  // Each replica answers a read on its own bus, with the half that wr_swap
+  // gives it, so no result bit crosses between the replicas' channels.
   logic up_next_valid;
   logic dn_next_valid;
 
-  assign up_from_dn = dn_rep_read && dn_rep_key_half;
-  assign dn_from_up = up_rep_read && !up_rep_key_half;
   assign up_next_valid = up_rep_look || up_rep_read;
   assign dn_next_valid = dn_rep_look || dn_rep_read;
 
@@ -231,8 +224,8 @@ module lwaftr_bank
       up_res_read <= up_rep_read;
       up_res_hit <= up_rep_hit;
       up_res_slot <= up_rep_slot;
-      up_res_err <= up_from_dn ? dn_rep_err : up_rep_err;
-      up_res_data <= up_from_dn ? dn_rep_data : up_rep_data;
+      up_res_err <= up_rep_err;
+      up_res_data <= up_rep_data;
     end
   end
 
@@ -241,8 +234,8 @@ module lwaftr_bank
       dn_res_read <= dn_rep_read;
       dn_res_hit <= dn_rep_hit;
       dn_res_slot <= dn_rep_slot;
-      dn_res_err <= dn_from_up ? up_rep_err : dn_rep_err;
-      dn_res_data <= dn_from_up ? up_rep_data : dn_rep_data;
+      dn_res_err <= dn_rep_err;
+      dn_res_data <= dn_rep_data;
     end
   end
 

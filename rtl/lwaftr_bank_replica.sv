@@ -31,7 +31,6 @@ module lwaftr_bank_replica
   // result from T4
   output logic res_look,
   output logic res_read,
-  output logic res_key_half,
   output logic res_hit,
   output logic [SLOT_W-1:0] res_slot,
   output logic res_err,
@@ -142,7 +141,6 @@ module lwaftr_bank_replica
   logic t3_valid;
   logic t4_look;
   logic t4_read;
-  logic t4_key_half;
 
   assign t3_valid = t3_look || t3_read;
 
@@ -153,12 +151,6 @@ module lwaftr_bank_replica
     end else begin
       t4_look <= t3_look;
       t4_read <= t3_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (t3_read) begin
-      t4_key_half <= t3_key_half;
     end
   end
 
@@ -280,7 +272,6 @@ module lwaftr_bank_replica
 
   assign res_look = t4_look;
   assign res_read = t4_read;
-  assign res_key_half = t4_key_half;
   assign res_hit = t4_look && found;
   assign res_slot = hit_slot;
   assign res_err = (slot_uncorrectable & error_mask) != '0;

@@ -30,6 +30,7 @@ module lwaftr_merge
   input  logic ds_t5_engine,
   input  logic [15:0] ds_t5_tag,
   input  logic wr_t5_read,
+  input  logic rd_swap,
 
   // T6 upstream
   output logic us_t6_valid,
@@ -173,9 +174,11 @@ module lwaftr_merge
   assign lk_slot = ds_t6_slot;
   assign lk_err = ds_t6_err;
   assign lk_data = ds_t6_data;
-  assign rd_key_half = us_t6_data;
-  assign rd_key_err = us_t6_err;
-  assign rd_iid_half = ds_t6_data;
-  assign rd_iid_err = ds_t6_err;
+  // A swapped read brings the key half on the downstream bus. The swap
+  // comes from the operation's hold register, steady until the next op.
+  assign rd_key_half = rd_swap ? ds_t6_data : us_t6_data;
+  assign rd_key_err = rd_swap ? ds_t6_err : us_t6_err;
+  assign rd_iid_half = rd_swap ? us_t6_data : ds_t6_data;
+  assign rd_iid_err = rd_swap ? us_t6_err : ds_t6_err;
 
 endmodule

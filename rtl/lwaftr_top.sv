@@ -467,6 +467,7 @@ module lwaftr_top
     .ds_t5_engine(ds_t5_engine),
     .ds_t5_tag(ds_t5_tag),
     .wr_t5_read(wr_t5_read),
+    .rd_swap(wr_t0_swap),
     .us_t6_valid(us_t6_valid),
     .us_t6_tag(us_t6_tag),
     .us_t6_ip6_src(us_t6_ip6_src),
