@@ -1,0 +1,23 @@
+# Bank partition abstract and timing view at one corner
+
+source flow/bank/settings.tcl
+source flow/common/load.tcl
+
+set corner $::env(BANK_CORNER)
+load_kit $corner $bank_macros
+read_db $bank_dir/placed.odb
+
+# The view is written without driving cells, because write_timing_model
+# counts the clock port's driver into every arc. The flow constraints leave
+# the scan enable free, so the view keeps the scan arcs too.
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+read_sdc $abstract_sdc
+
+load_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name lwaftr_bank_$corner $bank_dir/lwaftr_bank_$corner.lib
+
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $bank_dir/lwaftr_bank.lef
+}
