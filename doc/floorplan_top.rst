@@ -1,0 +1,208 @@
+Top floorplan
+=============
+
+The top is a square die around a 2 x 2 cluster of the four bank partitions.
+The north row (``u_bank0`` west, ``u_bank1`` east) is placed R0 and the south
+row (``u_bank2``, ``u_bank3``) MX, so the four port edges face an 8 um spine
+between the rows. The crossbar runs along the spine. A west strip holds the
+ingress, the port-set rules and the hashes, and an east strip holds the merge,
+the prefix table, the output registers, the update engine and the two shadow
+SRAMs. Data enters on the west edge, crosses the spine once to the banks and
+once back from them, and leaves on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west strip
+     - 0.27 to 37.10
+     - full height
+     - ingress, rules, port-set map, hashes (T0)
+   * - bank cluster
+     - 37.10 to 317.51
+     - 0.27 to 367.37
+     - four banks, 4 um between the columns
+   * - spine
+     - 37.10 to 317.51
+     - 179.82 to 187.82
+     - crossbar, bank clock and scan connections
+   * - east strip
+     - 317.51 to 367.47
+     - full height
+     - merge (T6), prefix table (T7, T8), outputs, engine, shadow SRAMs
+
+The script ``flow/top/floorplan.tcl`` computes every figure here from the
+views that it reads, so a new bank abstract moves the plan without edits. The
+figures below are those of the bank's abstract at 138.186 x 179.55 um.
+
+Outline
+-------
+
+The cluster is 2 x 138.19 + 4 = 280.37 um wide and 2 x 179.55 + 8 = 367.1 um
+tall, so it sets the die's height. We round the core up to whole rows (1,360
+rows of 0.27 um, 367.2 um) and add one row all round, so the outer rails and
+their vias stay inside the die. The die is therefore 367.74 um square, an
+aspect of exactly 1.
+
+The east strip keeps the planned 50 um, which holds the 20.3 um shadow stack
+and about 30 um of logic beside it. The west strip takes the rest of the
+width, at least 20 um, here 36.8 um. Its logic (ingress, both rule sets,
+port-set maps and hashes) spread 150 um along a 20 um strip and missed the
+clock there by 345 ps. In 36.8 um the same netlist met it.
+
+Each micron of bank height adds 2 um to the die. Each micron of bank width
+adds 2 um to the cluster, which the west strip gives up first, down to 20 um,
+and the die grows beyond that.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - lower left (um)
+     - orientation
+   * - ``u_bank0``, ``u_bank1``
+     - ``lwaftr_bank``
+     - (37.10, 187.82), (179.33, 187.82)
+     - R0
+   * - ``u_bank2``, ``u_bank3``
+     - ``lwaftr_bank``
+     - (37.10, 0.27), (179.33, 0.27)
+     - MX
+   * - first shadow SRAM (banks 0 and 1)
+     - ``fakeram7_2048x39``
+     - (347.14, 200.83)
+     - R0, pins west
+   * - second shadow SRAM (banks 2 and 3)
+     - ``fakeram7_2048x39``
+     - (347.14, 34.22)
+     - R0, pins west
+   * - prefix register files (``u_prefix.u_ds_prefix``, ``u_us_prefix``)
+     - ``fakeregfile_64x64``
+     - (319.47, 193.82), (319.47, 145.82)
+     - MY, pins east
+
+The shadow SRAMs are stacked flush with the east and north edges with their
+pins facing the engine. The stack is 333.2 um tall, so it fixes the east
+strip's width. The two prefix register files stand against the cluster, 6 um
+above and below the spine's mouth, and face east into the merge and output
+logic. Positions are snapped to the routing tracks by ``place_macro``, which
+keeps the bank pins on the top's M5 tracks in both orientations.
+
+Rows end 2 um from the sides of every macro and 1 um from its top and
+bottom. The gap between the bank columns therefore holds no cells, and the
+spine keeps 6 um of rows (22 rows). Tap cells stand every 25 um in every row.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``clk``
+     - west
+     - M4
+     - at the spine's centre line
+   * - ``us_req_*``
+     - west
+     - M4
+     - from 4 um above the spine upward, 0.48 um pitch, key fields first
+   * - ``ds_req_*``
+     - west
+     - M4
+     - from 4 um below the spine downward, 0.48 um pitch, key fields first
+   * - ``scan_in[7:0]``
+     - west
+     - M4
+     - from 110 um above the spine upward, 0.96 um pitch
+   * - ``scan_en``, ``scan_in[15:8]``
+     - west
+     - M4
+     - from 60 um below the spine downward, 0.96 um pitch
+   * - ``us_vdt_*``, ``ds_res_*``
+     - east
+     - M6
+     - centred on the spine, 0.384 um pitch, over the shadow SRAMs
+   * - ``scan_out[7:0]``, ``scan_out[15:8]``
+     - east
+     - M6
+     - from 50 um above and 50 um below the spine outward, 0.96 um pitch
+   * - ``rst_n``, ``cfg_in_*``, ``cfg_out_*``
+     - south
+     - M7
+     - under the east strip, 0.32 um pitch, ``rst_n`` westmost
+
+The east pins use M6 because the shadow SRAMs block M1 to M4 up to the edge.
+The south pins use M7 to keep clear of the M5 straps.
+
+The reset needs care. ``rst_n`` arrives 550 ps into the cycle and goes
+straight to the ready flops of the request ports in the west and of the
+configuration port in the east. With the pin beside the configuration port,
+the placer puts all the ready flops in the east strip next to the engine,
+whose ``clear_done`` they also take, and the request readies spend their
+400 ps output budget on the way back to the west edge along the spine. At
+placement ``rst_n`` has 183 ps to spare and the request readies 86 ps. A pin
+at the spine's west end or under the south banks did worse after global
+routing (see the run records).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width, pitch of each net (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018, 0.54
+   * - M5
+     - strips and spine, taking the rail vias
+     - 0.216, 4.32
+   * - M5
+     - over the shadow SRAMs and prefix register files, on their M4 bars
+     - 0.216, 2.88
+   * - M8
+     - whole die, horizontal
+     - 1.6, 10
+   * - M9
+     - whole die, vertical, block pins
+     - 1.6, 10
+
+The rails run east-west like M8, so M8 feeds them only through the vertical
+M5 straps. Via stacks run from M8 down to the strip straps, to the banks' M5
+supply straps and to the M5 grid over our own SRAMs. The M5 to M8 and M8 to
+M9 vias use a 0.114 um cut pitch, because pdngen's default arrays break the
+deck's cut spacing above M6. Signals route on M2 to M7, and over the banks only
+on M6 and M7.
+
+The drop is judged against the chip's bumps. Each rail has its own 50 um
+lattice and the two lattices are offset by 25 um in both axes. A bump is a
+16 um pad whose feed points lie on the M9 straps of its rail under it. The
+top's share of the drop is 2.0% of the supply, and the straps are sized for
+about 1.5%.
+
+Scan chains
+-----------
+
+Every top flop is replaced by the scan flop of the same drive and flavour at
+the floorplan, and every clock gate's SE pin is tied to ``scan_en``. After
+global placement the top's flops are split at the die's vertical centre line.
+Each side is cut by height into 16 bands of equal count, and the northern
+bands go to the chains of the northern banks. Chain i then runs from
+``scan_in[i]`` through its western band, through chains 2j and 2j + 1 of bank
+i / 4 (j = i % 4, as the RTL wires them), through its eastern band and out of
+``scan_out[i]`` through a buffer. Within a band the order is a nearest-neighbour
+walk from the chain's entry point. The SDFH flop has only a QN output, so the
+chains invert from flop to flop.

@@ -1,0 +1,86 @@
+# lwaftr_top: synthesis, floorplan, placement and early sign-off
+#
+# Each stage keeps a stamp with the hash of its inputs, rewritten only when
+# the hash changes, so a stage reruns on a change of content and never on a
+# change of date alone. A stamp also waits for the stage before it, whose
+# output is among its inputs.
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_BUILD := $(TOP_ROOT)/build/top
+TOP_SCRATCH := $(TOP_ROOT)/build/flow-top
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/bank
+TOP_THREADS := 4
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
+# given on the command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(TOP_SCRATCH)/orfs \
+  RESULTS_DIR=$(TOP_BUILD) \
+  LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_BUILD)/reports \
+  OBJECTS_DIR=$(TOP_SCRATCH)/objects \
+  BANK_VIEWS=$(TOP_BANK_VIEWS) \
+  NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_OPENROAD = cd $(TOP_ROOT) && BANK_VIEWS=$(TOP_BANK_VIEWS) \
+  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+TOP_RTL = $(addprefix $(TOP_ROOT)/,$(shell python3 -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/designs/lwaftr_top.json))
+TOP_SDC = $(TOP_ROOT)/constraints/lwaftr_top_func.sdc $(TOP_ROOT)/constraints/lwaftr_top_shift.sdc
+TOP_BANK_ABSTRACT = $(TOP_BANK_VIEWS)/lwaftr_bank.lef $(wildcard $(TOP_BANK_VIEWS)/lwaftr_bank_*.lib)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/flow/top/synth.tcl \
+  $(TOP_SDC) $(TOP_BANK_ABSTRACT)
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_2_yosys.v $(TOP_ROOT)/flow/top/setup.tcl \
+  $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_ROOT)/flow/top/pdn.tcl $(TOP_ROOT)/flow/common/scan.tcl \
+  $(TOP_SDC) $(TOP_BANK_ABSTRACT)
+TOP_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_ROOT)/flow/top/setup.tcl \
+  $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/common/scan.tcl $(TOP_ROOT)/flow/top/scan.tcl \
+  $(TOP_ROOT)/flow/top/reports.tcl $(TOP_SDC)
+
+# hash stamp: $(1) stamp file, $(2) input files, $(3) settings text
+define top_stamp
+	@mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-check top-force
+top-force:
+
+top-synth: $(TOP_BUILD)/1_2_yosys.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+# synthesis
+$(TOP_BUILD)/synth.stamp: top-force
+	$(call top_stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
+
+$(TOP_BUILD)/1_2_yosys.v: $(TOP_BUILD)/synth.stamp
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	test -s $@
+
+# floorplan, scan replacement, taps and power grid
+$(TOP_BUILD)/floorplan.stamp: top-force $(TOP_BUILD)/1_2_yosys.v
+	$(call top_stamp,$@,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/top/floorplan.tcl
+	test -s $@
+
+# placement, scan stitching and repair
+$(TOP_BUILD)/place.stamp: top-force $(TOP_BUILD)/2_floorplan.odb
+	$(call top_stamp,$@,$(TOP_PLACE_INPUTS))
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
+	test -s $@
+
+# constraints and taps against the specification's limits
+top-check: $(TOP_BUILD)/placed.odb
+	cd $(TOP_ROOT) && signoff run signoff/lwaftr_top.toml --early build/top/placed.odb --out build/flow-top/early

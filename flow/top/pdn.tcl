@@ -1,0 +1,51 @@
+# Power grid of lwaftr_top
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# Rails on M1 and M2 run east-west like M8, so M8 can only feed them through
+# vertical M5 straps. Those straps fill the strips and the spine, and the
+# rail vias land on them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stacked vias between M5 and M8 and the M8-M9 arrays break the deck's cut
+# spacing at pdngen's default pitch, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Banks
+# The bank's supply pins are its own M5 straps. The top reaches them with via
+# stacks from its M8 straps, which cross every bank. The grid is laid over the
+# pins, because over the outline pdngen made no vias once each strap of the
+# abstract was a port of its own (PDN-0232).
+define_pdn_grid -name banks -macro -cells lwaftr_bank -voltage_domains CORE -grid_over_pg_pins
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114
+
+# Own SRAMs and register files
+# Their supply pins are M4 bars, crossed here by an M5 grid of their own that
+# the M8 straps feed.
+define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeregfile_64x64} -voltage_domains CORE \
+  -halo {1 1 1 1} -grid_over_boundary
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.216 -pitch 2.88 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114
+
+pdngen
+
+# Connectivity
+# The platform gives M8 and M9 no resistance, which stops the grid checker
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+check_power_grid -net VDD
+check_power_grid -net VSS

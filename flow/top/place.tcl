@@ -1,0 +1,46 @@
+# Placement of lwaftr_top
+
+source [file join [file dirname [info script]] setup.tcl]
+source $project_dir/flow/common/scan.tcl
+source $project_dir/flow/top/scan.tcl
+source $project_dir/flow/top/reports.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $project_dir/constraints/lwaftr_top_func.sdc
+set_top_wire_rc
+set_dont_use $top_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global placement
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+# Scan chains
+stitch_top_chains
+
+# Electrical repair
+# The scan enable is released here, so it gets a port buffer and a buffer
+# tree over every flop. Left under case analysis it stays one unbuffered net,
+# whose slew then reaches the functional gates beside it.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Setup repair in functional mode
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Results
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
+
+# Reports
+estimate_parasitics -placement
+report_top_stage place
+report_top_congestion place
