@@ -52,6 +52,7 @@
       "+test=cuckoo",
       "+test=commit",
       "+test=ecc",
+      "+test=sweep",
       "+test=config",
       "+test=reset",
       "+test=workload"

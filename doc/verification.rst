@@ -70,8 +70,10 @@ reset edge is an error.
 Runs
 ----
 
-Each run is one plusargs entry of the bench. All start with a reset of
-three cycles and the clear.
+Each run is one plusargs entry of the bench. ``rst_n`` is low from time
+zero, so no output is judged before reset has acted, even in a simulation
+that starts from all ones. Every run begins with three cycles of reset and
+the clear.
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +125,27 @@ three cycles and the clear.
        copy damaged in either replica, and one with both (slot lost and
        counted).
      - R2-1, R2-2, DR-4
+   * - ``+test=sweep``
+     - A single error at every bit of every slot position. For each bank
+       and slot, an entry in state 11 is raw-written to both replicas at
+       its key's bucket, once for each of the 128 word bits with that bit
+       inverted, while only its key is requested in both directions. The
+       inverted staged bit is also followed by a binding read, because an
+       uncorrected 01 entry still hits in the current view. The slot is
+       then written zero. The run makes 2,064 raw writes in about 69,000
+       cycles.
+     - correction in all 32 slot correctors
    * - ``+test=config``
      - Responses held back for 700 and 300 cycles with commands queued,
        random ``cfg_out_ready`` and gaps in ``cfg_in_valid``. Unknown
-       opcodes, short and long packets of each command, a rule with L > 32,
-       raw writes with slot 4 and 7 or no replica, aimed at a live slot,
-       and unused header bits set. At the end every rule slot is written
-       with a full 16-bit PSID (k = 16) and probed through its binding.
+       opcodes, short and long packets of each command (up to six beats),
+       a rule with L > 32, raw writes with slot 4 and 7 or no replica,
+       aimed at a live slot, and unused header bits set. At the end every
+       rule slot is written with a full 16-bit PSID (k = 16) and probed
+       through its binding.
+       These prefixes have their upper 16 bits inverted from those of the
+       lookup run's sweep, so every one of those bits is seen at both
+       values in each rule slot of the current set.
      - ordering of responses, malformed and bad arguments
    * - ``+test=reset``
      - A one-cycle reset with responses held back and all valids high, a
@@ -265,10 +281,10 @@ A run prints ``BENCH PASS`` or ``BENCH FAIL`` last, with a line per error
 that gives the edge, the tag and the expected answer. ``+verbose`` adds a
 line per command and per response, ``+seed=N`` changes the traffic,
 ``+errors=N`` sets how many errors end a run (20) and ``+cycles=N`` the
-watchdog (60,000 cycles, 160,000 for the cuckoo run). Each run also prints
-how many answers of each kind it checked and how many requests were
-answered from only the old or only the new generation around a commit, so
-that a run that checks nothing shows.
+watchdog (60,000 cycles, 160,000 for the cuckoo and sweep runs). Each run
+also prints how many answers of each kind it checked and how many requests
+were answered from only the old or only the new generation around a
+commit, so that a run that checks nothing shows.
 
 Not covered
 -----------
@@ -279,7 +295,115 @@ own 256-cycle clear is only seen through the slice's readies. The exact
 path of a move is accepted as the design reports it, once the bench has
 read every moved entry back.
 
-Single errors are planted at random bit positions, a few per slot position
-and replica, and not at every bit of every one of the 32 slot positions,
-which would take about 4,000 raw writes. The shadow has no diagnostic
-write, so its error correction is never exercised from the ports.
+The shadow has no diagnostic write. It is written only by the engine,
+with check bits computed from the data, and cleared after every reset, so
+every shadow word read back is a codeword. Its error correction and the
+search's handling of an uncorrectable shadow word are therefore never
+exercised from the ports, and the mutants in that logic survive (see
+Mutants).
+
+Coverage
+--------
+
+``signoff run signoff/lwaftr_top.toml --only coverage`` over the eight runs
+reaches 99.5% of the RTL's lines and 99.6% of its branches, against 90%
+for each at RTL freeze. Two points are not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - point
+     - reason
+   * - ``lwaftr_engine``, the ``default`` item of the command state case
+     - The engine only loads named states, so the item covers the 14
+       unused codes of the 5-bit state register and is never reached.
+   * - ``lwaftr_search``, the branch for a descend read that answers
+       uncorrectable
+     - It needs an error stored in the shadow (see Not covered).
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. The bench must catch 26 and 14 of them, and every run must
+pass with no mutant on. The figures below are from ``signoff run
+signoff/lwaftr_top.toml --only lock,design,bench,mutants -j 4`` with the
+eight runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - proved equivalent
+     - survived
+     - required
+     - result
+   * - all modules
+     - 25 of 30
+     - 1
+     - 5
+     - 26
+     - fail
+   * - control logic
+     - 19 of 20
+     - 5
+     - 1
+     - 14
+     - pass
+
+The sweep run catches two mutants in the slot correctors that the random
+single errors of the ecc run had missed: a corrector of bank 2 with a wrong
+column for one bit, and one of bank 0 that never corrects one bit. Each of
+them changes exactly one bit position of one slot in one replica.
+
+No input sequence at the ports can make the remaining survivors change an
+output of the slice, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - number
+     - change
+     - why no port shows it
+   * - 5
+     - ``lwaftr_search``, the descend wait's branch moved to the descend
+       cycle, for the search masks only
+     - The masks change in that branch only when the descend read answers
+       uncorrectable, which needs an error in the shadow.
+   * - 9
+     - ``lwaftr_secded39_enc``, the recheck of shadow lane 0 with data bit
+       25 taken as 0 in one check bit
+     - When the staged bit (data bit 25) is set, the syndrome names that
+       single check bit. A check bit error leaves the data as read, so the
+       word is still read correctly.
+   * - 12
+     - ``lwaftr_shadow``, syndrome bit 5 of lane 0 inverted
+     - A clean word gives syndrome 0x20, which again reads as a check bit
+       error with the data unchanged.
+   * - 14
+     - ``lwaftr_secded39_fix``, the uncorrectable flag of lane 0 with a
+       syndrome weight of one taken as even
+     - Only a syndrome of weight one is misjudged, and that needs a stored
+       error.
+   * - 18
+     - ``lwaftr_sram_2048x39``, the chip enable of lane 1 held on
+     - The macro then also reads while idle, and such a read is never
+       captured. A write still needs the write enable, which only comes
+       with a request, and a stray write at reset is overwritten by the
+       clear.
+   * - 112 (control)
+     - ``lwaftr_bank``, bank 0 taking upstream requests during its own
+       clear
+     - The top holds every ready low until the shadow clear ends, 2,048
+       cycles after reset, and drops what was in flight at the reset edge,
+       so no request reaches a bank during its 256-cycle clear.
+
+All five survivors of the first draw sit in the shadow's read path. Four
+need a stored shadow error, and the fifth changes only the macro's pins
+while it is idle. With this design the first draw therefore stays one short
+of its bar. It can only be closed by a way to store a shadow word with an
+error, which would be a change of the interface. Until then the mutant
+check fails.

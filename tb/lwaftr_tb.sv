@@ -8,7 +8,7 @@ module lwaftr_tb;
   // clock
   real period_ns;
   logic clk;
-  logic rst_n;
+  logic rst_n = 1'b0;
 
   initial begin
     period_ns = 1.0;
@@ -1485,6 +1485,53 @@ module lwaftr_tb;
     cycles(20);
   endtask
 
+  // Single errors at every bit of every slot position. The entry is written
+  // to both replicas, so each write exercises the corrector of the same slot
+  // in both directions, and only its key is requested meanwhile.
+  task automatic test_sweep();
+    start_up();
+    catch_all();
+    send_commit();
+    wait_config();
+    spoof_percent = 0;
+    stray_percent = 0;
+    traffic = 1;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        key_t key;
+        int pidx;
+        logic [63:0] iid;
+        int bucket;
+        word_t word;
+        key = {random.next()}[47:0];
+        pidx = random.below(8);
+        iid = random.next();
+        bucket = bucket_of(bank, key);
+        word = slot_word(key, 6'(pidx), iid, LIVE);
+        flows.delete();
+        flows.push_back(key_flow(key, pidx, iid));
+        for (int position = 0; position < 128; position++) begin
+          word_t damaged;
+          damaged = word;
+          damaged[position] = ~damaged[position];
+          send_raw(bank, 2'b11, bucket, slot, damaged);
+
+          // An uncorrected staged bit leaves the entry 01, which still hits
+          // in the current view, so the staged view of a binding read has
+          // to show it.
+          if (position == 119) begin
+            send_read(key);
+          end
+        end
+        send_raw(bank, 2'b11, bucket, slot, '0);
+        wait_config();
+      end
+    end
+    wait_drain();
+    cycles(20);
+  endtask
+
   // Configuration flow: stalled responses, malformed packets, bad arguments
   task automatic test_config();
     key_t keys [$];
@@ -1537,6 +1584,9 @@ module lwaftr_tb;
     send('{{OP_PREFIX, 2'b00, 6'd0, 48'h0}});
     send('{{OP_DELETE, 8'h00, 48'h1234_5678_9abc}, 64'h0});
     send('{{OP_READ, 8'h00, 48'h1234_5678_9abc}, 64'h0, 64'h0});
+    send('{{OP_RAW, 34'h0, 2'd0, 2'b11, 2'b00, 8'd5, 5'h0, 3'd1}, 64'h0, 64'h0, 64'h0});
+    send('{{OP_ADD, 2'b00, 6'd1, 48'h1234_5678_9abc}, make_iid(1), 64'h0, 64'h0, 64'h0});
+    send('{64'h0a00_0000_0000_0000, 64'h1, 64'h2, 64'h3, 64'h4, 64'h5});
     wait_config();
     send_read(48'h1234_5678_9abc);
 
@@ -1561,14 +1611,16 @@ module lwaftr_tb;
     send_status();
     wait_config();
 
-    // every rule slot again, now with full 16-bit PSIDs and other lengths
+    // every rule slot again, now with full 16-bit PSIDs and other lengths.
+    // The upper prefix bits are the complement of those in the lookup run,
+    // so that every one of them is seen at both values in each rule slot.
     flows.delete();
     for (int index = 0; index < RULES; index++) begin
       logic [31:0] prefix;
       int length;
       logic [31:0] address;
       logic [15:0] port;
-      prefix = {8'd11, 8'(index), 16'(random.next())};
+      prefix = {~8'd10, ~8'(index), 16'(random.next())};
       length = 32 - (index * 3) % 17;
       address = length < 32 ? prefix ^ (32'(random.next()) & ((32'd1 << (32 - length)) - 1)) : prefix;
       port = 16'(random.next());
@@ -1774,7 +1826,6 @@ module lwaftr_tb;
   // Run
   initial begin
     longint unsigned seed;
-    rst_n = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     us_req_valid = 1'b0;
@@ -1833,6 +1884,7 @@ module lwaftr_tb;
       "cuckoo": test_cuckoo();
       "commit": test_commit();
       "ecc": test_ecc();
+      "sweep": test_sweep();
       "config": test_config();
       "reset": test_reset();
       "workload": test_workload();
@@ -1845,7 +1897,7 @@ module lwaftr_tb;
   initial begin
     longint limit;
     @(negedge clk);
-    limit = test_name == "cuckoo" ? 160000 : 60000;
+    limit = test_name == "cuckoo" || test_name == "sweep" ? 160000 : 60000;
     void'($value$plusargs("cycles=%d", limit));
     while (cycle < limit) begin
       @(negedge clk);
