@@ -168,7 +168,7 @@ Hash and table
 ~~~~~~~~~~~~~~
 
 The table has four banks of 256 buckets of four slots. The bucket of key K
-in bank b is the XOR of the rows ``H3_ROWS[b][i]`` for every i where K[i]
+in bank b is the XOR of the rows ``h3_row(b, i)`` for every i where K[i]
 is 1. The slot word is 128 bits:
 
 .. list-table::

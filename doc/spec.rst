@@ -221,7 +221,7 @@ Hash
 
 Each bank has its own H3 hash of the 48-bit key to one of 256 buckets. The
 bucket bit j of bank b is the XOR of the key bits i whose row
-``H3_ROWS[b][i]`` has bit j set, so each bucket bit is an XOR tree of at
+``h3_row(b, i)`` has bit j set, so each bucket bit is an XOR tree of at
 most 48 inputs with no carry. Each direction has its own ``lwaftr_hash``,
 which computes the key's four buckets between U2 and T0.
 

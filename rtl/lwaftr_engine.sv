@@ -429,8 +429,8 @@ module lwaftr_engine
       S_MOVE_WRITE: begin
         send_write = !write_sent;
         write_index = move_target;
-        write_state = victim[step][SLOT_DATA_W-1 -: 2];
         write_entry = victim[step];
+        write_state = write_entry[SLOT_DATA_W-1 -: 2];
         write_alternates = alternates(path_buckets[step], move_target[INDEX_W-1 -: 2]);
       end
       S_NEW_WRITE: begin
@@ -605,7 +605,7 @@ module lwaftr_engine
           if (!hit && hit_err && opcode != OP_BIND_READ) begin
             count_damaged <= 1'b1;
           end else if (!hit) begin
-            state <= (opcode == OP_BIND_ADD) ? S_SEARCH : S_RESPOND;
+            state <= state_t'((opcode == OP_BIND_ADD) ? S_SEARCH : S_RESPOND);
           end else if (opcode == OP_BIND_READ) begin
             state <= S_READ_SEND;
           end else if (opcode == OP_BIND_DELETE || add_in_place) begin
@@ -660,13 +660,13 @@ module lwaftr_engine
         // writes of a cuckoo path from its free end
         S_MOVE_WRITE: begin
           if (op_start) begin
-            state <= (step == 2'd1) ? S_NEW_WRITE : S_MOVE_WRITE;
+            state <= state_t'((step == 2'd1) ? S_NEW_WRITE : S_MOVE_WRITE);
           end
         end
 
         S_NEW_WRITE: begin
           if (op_start) begin
-            state <= hit ? S_RETIRE_WRITE : S_RESPOND;
+            state <= state_t'(hit ? S_RETIRE_WRITE : S_RESPOND);
           end
         end
 
@@ -692,7 +692,7 @@ module lwaftr_engine
 
         S_SETTLE: begin
           if (settle_head_valid) begin
-            state <= (settle_head_data[SHADOW_STATE_LSB +: 2] == ST_ADDED) ? S_READ_SEND : S_SETTLE_WRITE;
+            state <= state_t'((settle_head_data[SHADOW_STATE_LSB +: 2] == ST_ADDED) ? S_READ_SEND : S_SETTLE_WRITE);
           end else if (!settle_busy) begin
             rule_publish <= 1'b1;
             state <= S_PUBLISH;

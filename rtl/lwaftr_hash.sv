@@ -6,24 +6,21 @@ module lwaftr_hash
   output logic [3:0][7:0] bucket
 );
 
-  // key bits that feed each bucket bit
-  function automatic logic [3:0][7:0][47:0] row_masks();
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int bucket_bit = 0; bucket_bit < 8; bucket_bit++) begin
-        for (int row = 0; row < 48; row++) begin
-          row_masks[bank][bucket_bit][row] = H3_ROWS[bank][row][bucket_bit];
-        end
-      end
+  // key bits that feed one bucket bit
+  function automatic logic [47:0] row_mask(int bank, logic [2:0] bucket_bit);
+    logic [47:0] mask;
+    logic [7:0] row_value;
+    for (int row = 0; row < 48; row++) begin
+      row_value = h3_row(bank, row);
+      mask[row] = row_value[bucket_bit];
     end
+    return mask;
   endfunction
 
-  localparam logic [3:0][7:0][47:0] MASKS = row_masks();
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int bucket_bit = 0; bucket_bit < 8; bucket_bit++) begin
-        bucket[bank][bucket_bit] = ^(key & MASKS[bank][bucket_bit]);
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar bucket_bit = 0; bucket_bit < 8; bucket_bit++) begin : g_bit
+      localparam logic [47:0] MASK = row_mask(bank, 3'(bucket_bit));
+      assign bucket[bank][bucket_bit] = ^(key & MASK);
     end
   end
 

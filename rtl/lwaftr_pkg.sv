@@ -119,37 +119,26 @@ package lwaftr_pkg;
     return 7'h00;
   endfunction
 
-  // whole tables, so that simulators evaluate the columns once at elaboration
-  function automatic logic [119:0][7:0] hsiao128_columns();
+  // Check-bit masks. Take these and the columns only as localparams, because
+  // a column search at run time slows the slice's simulation about 200 times.
+  function automatic logic [119:0] hsiao128_mask(logic [2:0] check_bit);
+    logic [119:0] mask;
+    logic [7:0] column;
     for (int index = 0; index < 120; index++) begin
-      hsiao128_columns[index] = hsiao128_column(index);
+      column = hsiao128_column(index);
+      mask[index] = column[check_bit];
     end
+    return mask;
   endfunction
 
-  function automatic logic [7:0][119:0] hsiao128_masks();
-    logic [119:0][7:0] columns;
-    columns = hsiao128_columns();
-    for (int check_bit = 0; check_bit < 8; check_bit++) begin
-      for (int index = 0; index < 120; index++) begin
-        hsiao128_masks[check_bit][index] = columns[index][check_bit];
-      end
-    end
-  endfunction
-
-  function automatic logic [31:0][6:0] hsiao39_columns();
+  function automatic logic [31:0] hsiao39_mask(logic [2:0] check_bit);
+    logic [31:0] mask;
+    logic [6:0] column;
     for (int index = 0; index < 32; index++) begin
-      hsiao39_columns[index] = hsiao39_column(index);
+      column = hsiao39_column(index);
+      mask[index] = column[check_bit];
     end
-  endfunction
-
-  function automatic logic [6:0][31:0] hsiao39_masks();
-    logic [31:0][6:0] columns;
-    columns = hsiao39_columns();
-    for (int check_bit = 0; check_bit < 7; check_bit++) begin
-      for (int index = 0; index < 32; index++) begin
-        hsiao39_masks[check_bit][index] = columns[index][check_bit];
-      end
-    end
+    return mask;
   endfunction
 
 endpackage

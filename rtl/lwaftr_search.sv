@@ -85,7 +85,7 @@ module lwaftr_search
 
   assign node_buckets = path_buckets[level];
   assign node_is_root = (level == 2'd0);
-  assign node_bank = path_index[level == 2'd0 ? 2'd1 : level][INDEX_W-1 -: 2];
+  assign node_bank = 2'(path_index[level == 2'd0 ? 2'd1 : level] >> (INDEX_W - 2));
 
   // child reads
   logic [3:0] select_child;
@@ -117,18 +117,26 @@ module lwaftr_search
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0] tag;
+      logic [1:0] state;
+      logic [15:0] free;
+      logic [15:0] eligible;
       logic [INDEX_W-1:0] child_index;
       logic on_path;
-      child_index = {rsp_tag[lane][3:2], node_buckets[rsp_tag[lane][3:2]], rsp_tag[lane][1:0]};
+      tag = rsp_tag[lane];
+      state = 2'(rsp_data[lane] >> SHADOW_STATE_LSB);
+      child_index = {tag[3:2], node_buckets[tag[3:2]], tag[1:0]};
       on_path = (level >= 2'd1 && child_index == path_index[1])
               || (level >= 2'd2 && child_index == path_index[2])
               || (exclude_valid_q && child_index == exclude_index_q);
-      result_free[lane] = '0;
-      result_eligible[lane] = '0;
+      free = '0;
+      eligible = '0;
       if (phase == P_EXPAND && rsp_valid[lane] && !rsp_err[lane]) begin
-        result_free[lane][rsp_tag[lane]] = (rsp_data[lane][SHADOW_STATE_LSB +: 2] == ST_FREE);
-        result_eligible[lane][rsp_tag[lane]] = (rsp_data[lane][SHADOW_STATE_LSB +: 2] != ST_FREE) && !on_path;
+        free[tag] = (state == ST_FREE);
+        eligible[tag] = (state != ST_FREE) && !on_path;
       end
+      result_free[lane] = free;
+      result_eligible[lane] = eligible;
     end
   end
 
@@ -207,7 +215,7 @@ module lwaftr_search
               phase <= P_SELECT;
             end else begin
               path_index[level + 2'd1] <= select_index;
-              path_buckets[level + 2'd1] <= spread(rsp_data[select_child[3]][23:0], select_child[3:2],
+              path_buckets[level + 2'd1] <= spread(24'(rsp_data[select_child[3]]), select_child[3:2],
                                                    node_buckets[select_child[3:2]]);
               level <= level + 2'd1;
               count <= '0;

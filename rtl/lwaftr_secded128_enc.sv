@@ -6,12 +6,9 @@ module lwaftr_secded128_enc
   output logic [7:0] check
 );
 
-  localparam logic [7:0][119:0] MASKS = hsiao128_masks();
-
-  always_comb begin
-    for (int check_bit = 0; check_bit < 8; check_bit++) begin
-      check[check_bit] = ^(data & MASKS[check_bit]);
-    end
+  for (genvar check_bit = 0; check_bit < 8; check_bit++) begin : g_check
+    localparam logic [119:0] MASK = hsiao128_mask(3'(check_bit));
+    assign check[check_bit] = ^(data & MASK);
   end
 
 endmodule

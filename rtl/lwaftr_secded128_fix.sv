@@ -8,12 +8,9 @@ module lwaftr_secded128_fix
   output logic uncorrectable
 );
 
-  localparam logic [119:0][7:0] COLUMNS = hsiao128_columns();
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 120; bit_index++) begin
-      corrected[bit_index] = data[bit_index] ^ (syndrome == COLUMNS[bit_index]);
-    end
+  for (genvar bit_index = 0; bit_index < 120; bit_index++) begin : g_bit
+    localparam logic [7:0] COLUMN = hsiao128_column(bit_index);
+    assign corrected[bit_index] = data[bit_index] ^ (syndrome == COLUMN);
   end
 
   // every odd syndrome names a data or check bit, so only even ones fail

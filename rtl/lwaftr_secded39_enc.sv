@@ -6,12 +6,9 @@ module lwaftr_secded39_enc
   output logic [6:0] check
 );
 
-  localparam logic [6:0][31:0] MASKS = hsiao39_masks();
-
-  always_comb begin
-    for (int check_bit = 0; check_bit < 7; check_bit++) begin
-      check[check_bit] = ^(data & MASKS[check_bit]);
-    end
+  for (genvar check_bit = 0; check_bit < 7; check_bit++) begin : g_check
+    localparam logic [31:0] MASK = hsiao39_mask(3'(check_bit));
+    assign check[check_bit] = ^(data & MASK);
   end
 
 endmodule

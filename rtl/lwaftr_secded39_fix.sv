@@ -8,15 +8,12 @@ module lwaftr_secded39_fix
   output logic uncorrectable
 );
 
-  localparam logic [31:0][6:0] COLUMNS = hsiao39_columns();
-
   logic [31:0] hit;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      hit[bit_index] = (syndrome == COLUMNS[bit_index]);
-      corrected[bit_index] = data[bit_index] ^ hit[bit_index];
-    end
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+    localparam logic [6:0] COLUMN = hsiao39_column(bit_index);
+    assign hit[bit_index] = (syndrome == COLUMN);
+    assign corrected[bit_index] = data[bit_index] ^ hit[bit_index];
   end
 
   // a single check-bit error has weight 1; anything else unmatched is lost

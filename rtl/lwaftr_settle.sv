@@ -84,9 +84,10 @@ module lwaftr_settle
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0] state;
+      state = 2'(rsp_data[lane] >> SHADOW_STATE_LSB);
       batch[lane] = pipe_valid[3] && rsp_valid[lane] && !rsp_err[lane]
-                 && (rsp_data[lane][SHADOW_STATE_LSB +: 2] == ST_ADDED
-                     || rsp_data[lane][SHADOW_STATE_LSB +: 2] == ST_DELETED);
+                 && (state == ST_ADDED || state == ST_DELETED);
     end
     need = 2'(batch[0]) + 2'(batch[1]);
     room = ($clog2(DEPTH) + 1)'(DEPTH) - queue_count + (($clog2(DEPTH) + 1)'(pop));

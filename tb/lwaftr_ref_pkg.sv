@@ -1,7 +1,7 @@
 // Reference model of the lookup slice
 package lwaftr_ref_pkg;
 
-  import lwaftr_h3_pkg::H3_ROWS;
+  import lwaftr_h3_pkg::h3_row;
 
   // sizes
   localparam int BANKS = 4;
@@ -185,7 +185,7 @@ package lwaftr_ref_pkg;
     bucket = 8'h00;
     for (int i = 0; i < 48; i++) begin
       if (key[i]) begin
-        bucket ^= H3_ROWS[bank][i];
+        bucket ^= h3_row(bank, i);
       end
     end
     return bucket;
@@ -226,7 +226,9 @@ package lwaftr_ref_pkg;
       if (banks[b]) begin
         for (int j = 0; j < 8; j++) begin
           for (int i = 0; i < 48; i++) begin
-            rows[count][i] = H3_ROWS[b][i][j];
+            logic [7:0] row;
+            row = h3_row(b, i);
+            rows[count][i] = row[j];
           end
           rhs[count] = target[b][j] ^ (^(rows[count] & seed));
           count++;
