@@ -25,8 +25,29 @@ bench: | $(BUILD)
 	signoff run signoff/lwaftr_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-bench
 	signoff run signoff/lwaftr_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bank-bench
 
+# checks on every landing
+CI_OUT := $(BUILD)/ci
+
+ci: | $(BUILD)
+	$(MAKE) -j3 ci-top-function ci-bank-function ci-flow
+
+ci-top-function: | $(BUILD)
+	signoff run signoff/lwaftr_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top-function
+
+ci-bank-function: | $(BUILD)
+	signoff run signoff/lwaftr_bank.toml --only lock,design,bench,mutants -j 3 --out $(CI_OUT)/bank-function
+
+ci-flow: | $(BUILD)
+	$(MAKE) bank-place
+	$(MAKE) bank-check
+	signoff run signoff/lwaftr_bank.toml --early build/bank/placed.def --out $(CI_OUT)/bank-early
+	$(MAKE) bank-abstract
+	$(MAKE) top-synth
+	signoff run signoff/lwaftr_top.toml --early build/top/1_2_yosys.v --out $(CI_OUT)/top-early
+
 -include model/model.mk
+-include tests/xcheck.mk
 -include flow/bank.mk
 -include flow/top.mk
 
-.PHONY: help lint bench
+.PHONY: help lint bench ci ci-top-function ci-bank-function ci-flow
