@@ -144,7 +144,8 @@ planned does not exist yet.
      - serious
      - A slot with an uncorrectable error never hits, whatever field is
        damaged. A lookup without a hit then gives table error upstream.
-     - ``ecc``
+     - ``ecc``, and ``sweep`` for single errors at every bit of every
+       slot position
    * - R2-2
      - The engine's LOOKUP reads the downstream replica. If the key's slot
        is uncorrectable there, an add takes the key as absent and writes a
