@@ -22,12 +22,8 @@ set results [get_ports {up_res_* dn_res_*}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $lookup_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $table_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $reset_input
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+# loads
+# The drivers are in their own file, which the timing views leave out.
 set_load 10 $results
 set_load 10 $scan_outputs
 

@@ -20,9 +20,9 @@ the south edge, on M5.
    | up[0]  |           | up[2]  | dn[0]  |           | dn[2]  |
    |  MY    |           |  R0    |  MY    |           |  R0    |
    +--------+-----------+--------+--------+-----------+--------+
-   | band: registers |  crossing strip  | band: registers      |
+   | band: registers    |  crossing strip |    band: registers |
    +------------------------------------------------------------+
-     up_req/res | wr_*         clk           | dn_req/res
+     wr low | up_req/res        clk          dn_req/res | wr high
 
 The scripts are ``flow/bank/floorplan.tcl`` (outline, SRAMs, taps, pins),
 ``flow/bank/pdn.tcl`` (power grid) and ``flow/bank/place.tcl``. They find
@@ -33,30 +33,49 @@ for even ``s``. The sizes below are set in ``flow/bank/settings.tcl``.
 Data flow
 ---------
 
-A lookup enters on the south edge, is registered in the band (T1) and rises
-up its replica's channel to the address pins of all four SRAMs. The read
-words meet the syndrome logic and capture registers beside each SRAM (T3),
-the corrected slots are compared (T4), and the slot select feeds the result
-registers in the band (T5), near the result pins. The write bus enters
-below the upstream channel and is registered there.
+A lookup enters on the south edge below its own replica's channel, is
+registered in the band (T1) and rises up the channel to the address pins
+of all four SRAMs. The read words meet the syndrome logic and capture
+registers beside each SRAM (T3), the corrected slots are compared (T4),
+and the slot select feeds the result registers in the band (T5), next to
+the result pins. Each replica answers on its own result bus, a table read
+included, so no result bit leaves its half of the bank.
 
-Two groups of nets cross between the replicas: the write data and its
-controls (about 145 nets), and the halves of a table read, which each result
-bus takes from the other replica when ``wr_swap`` asks for it (2 x 73 nets).
-With the clear and scan nets, about 310 signals cross the middle SRAM
-columns, and they can only do so in the band. Three rules keep them there:
+A write goes to both replicas, so the write port is the one bus that must
+cross between them. Its low data half and its controls enter below the
+west SRAM column, and its high data half below the east column. Each
+half is registered in the band near its pins and crosses to the other
+replica through the strip described below.
+
+Crossings
+---------
+
+A net between the two replicas can only pass below the back-to-back middle
+columns. The placed bank of run ``bank-band-pins`` has 186 nets with pins
+on both sides of its centre line. Most of them are the write data and
+controls, and the rest are the clear, reset and scan nets. Before the
+read halves stayed on their replica's bus, about 310 nets had to cross
+(run ``bank-crossings``). Three rules keep the crossings in the band:
 
 * The band below the middle columns has no rows, so it carries no cells,
   rails or grid vias, and all of M2 to M4 is left to the crossings. Only
-  the clock and the pins of scan chains 3 and 4 lie below it.
+  the clock, the reset, the scan enable and the pins of scan chains 3 and
+  4 lie below it.
 * The port registers, and the logic between them and the replicas' own
-  registers, are held to the rest of the band during placement (about
-  1,900 cells, 280 um2). This takes in the write data gating, the address
-  select, the slot select and the swap of a table read.
+  registers, are held to the rest of the band during placement (1,750
+  cells, 258 um2). This takes in the write data gating, the address
+  select, the slot select and the inverter that some result registers
+  drive their port through.
 * Each write data bit drives one buffer for each replica, placed at the
   foot of that replica's channel. A bit reaches the SRAMs of both replicas
   at the same height, so without these its tree would run straight across
   the middle columns.
+
+The crossings leave the strip at its two mouths, and the west one, where
+the upstream pin field ends, is the most crowded spot of the band. A
+trial detailed route without a clock tree ended with 41 errors on signal
+nets, 34 of them at that mouth (run ``bank-band-pins``), so the band is
+routable but not yet clean there.
 
 Sizes
 -----
@@ -74,51 +93,47 @@ Sizes
      - 4 x 16.72 = 66.88 um
      - two per replica
    * - SRAM stack
-     - 2 x 84.0 = 168.0 um
-     - two SRAMs high
+     - 2 x 84.0 + 0.048 = 168.048 um
+     - two SRAMs high, one M4 pitch apart
    * - south band
-     - 11.0 um
-     - crossing capacity, see below
+     - 7.99 um, of which 22 rows (5.94 um) hold cells
+     - core height less the stack, see below
    * - core height
-     - 663 rows of 0.27 um = 179.01 um
-     - stack and band, rounded up to rows
+     - 652 rows of 0.27 um = 176.04 um
+     - two SRAMs and an 8 um band, rounded up to rows
    * - die height
-     - 179.01 + 2 x 0.27 = 179.55 um
+     - 176.04 + 2 x 0.27 = 176.58 um
      - one row of margin at the south and north edges
    * - channels
-     - 2 x 35.65 um
+     - 2 x 34.48 um
      - aspect limit of 1.3
    * - die width
-     - 138.186 um (2,559 sites)
+     - 135.864 um (2,516 sites)
      - columns and channels, rounded up to sites
    * - keep-out
      - 2 um
      - around each SRAM, rows cut back by the same width
 
-The logic is smaller than first estimated. Synthesis gives 10,244 cells
-(1,403 um2), scan adds 166 um2, and taps, port and write buffers and repair
-bring the placed cells to about 2,070 um2. The eight SRAMs take 11,236 um2.
-At 56% utilization that would make a core of about 23,800 um2. But the
-height is fixed by the SRAM stack and the band, and the aspect limit then
-sets the smallest width: 179.55 / 1.3 = 138.1 um, so 138.186 um (aspect
-1.299). The bank is therefore as
-narrow as the aspect allows, and the utilization follows from it, 53.8% at
-placement. Clock tree and hold buffers will add about one point.
+Synthesis gives 10,124 cells (1,377 um2). Scan, taps, port and write
+buffers and repair bring the placed cells and taps to 2,088 um2, and the
+eight SRAMs take 11,236 um2. At 56% utilization that would make a core of
+about 23,790 um2. The height is fixed by the SRAM stack and the band, and
+the aspect limit then sets the smallest width, 176.58 / 1.3 = 135.83 um,
+so 135.864 um (aspect 1.2997). The core is 135.864 x 176.04 = 23,917 um2,
+which is 0.5% above the figure for 56%, and the placed utilization is
+55.7%. Clock tree and hold buffers will add about one point.
 
-The band's height comes from the crossings. The first trial used the
-planned 8 um band and overflowed in global routing (see the run records).
-Each micron of band costs about 0.8 points of utilization, and 11 um is
-the most that keeps it above the specification's 53%. At 11 um, global
-routing after placement has no overflow, with M4 at 13% and M2 at 14% of
-its capacity. A trial detailed route still leaves about 11,000 violations
-where the crossings leave the strip next to the write and downstream pin
-fields, so the band and the pin fields are not settled yet.
+Each micron of band costs about 0.8 points of utilization. The band went
+to 11 um in run ``bank-crossings``, when the read halves still crossed,
+and is back at the planned 8 um. Global routing of the placed bank with
+the kit's layer adjustment of 0.25 on M2 to M5 has no overflow, with
+17% of M2, 33% of M3, 17% of M4 and 20% of M5 in use (run
+``bank-band-pins``).
 
-Note that the cross-replica swap of a table read accounts for nearly half
-of the crossings. If that swap moved into the top's merge, each replica
-would answer only on its own bus, the band could return to 8 um and the
-bank would be about 135.9 x 176.6 um at 55.6% utilization. That needs a
-placed trial of its own.
+The two SRAMs of a column stand one M4 pitch (0.048 um) apart. The lowest
+pin of the north SRAM lies 0.048 um above its edge, and the south SRAM's
+blockage counts as wide metal, which needs 0.072 um from any wire. Abutted,
+they left one spacing error at every stack in a trial detailed route.
 
 Pins
 ----
@@ -128,23 +143,32 @@ Pins
 
    * - pins
      - south edge, from the west edge
+   * - ``wr_valid``, ``wr_read``, ``wr_swap``, ``wr_replica``,
+       ``wr_bucket``, ``wr_slot``, ``wr_data[63:0]``
+     - 0 to 17.26 um, below the west column
    * - ``up_req_*``, ``up_res_*``
-     - 0 to 16.7 um, below the west column
-   * - ``wr_*``
-     - 16.7 to 52.4 um, below the upstream channel
+     - 17.26 to 47.20 um, below the upstream channel
    * - ``clk``
      - the middle, within 1 um
    * - ``dn_req_*``, ``dn_res_*``
-     - 85.8 um to the east edge
+     - 88.64 to 120.83 um, below the downstream channel
+   * - ``wr_data[127:64]``
+     - 120.83 um to the east edge, below the east column
    * - ``scan_in[i]``, ``scan_out[i]``
      - the i-th eighth of the edge
-   * - ``rst_n``
-     - free
+   * - ``rst_n``, ``scan_en``
+     - free (both came to the middle)
 
-Every pin is on M5 and keeps 0.1 um clear of the supply straps. The clock
-pin sits at the middle so that the two replicas' trees start at equal
-distances. The top's spine runs along the whole south edge, so any position
-suits it.
+Every pin is on M5, at least three M5 tracks (0.144 um) from the next,
+and 0.1 um clear of the supply straps. The two pin fields end 4 um short
+of the mouths of the crossing strip, and the boundaries between groups
+follow from the pin counts, so both fields are equally full. Each
+replica's lookup pins lie below its own channel, so their nets rise
+straight into it. With the lookup pins below the outer columns instead,
+every lookup net turned the corner between band and channel, and global
+routing overflowed there (run ``bank-band-pins``). The clock pin sits at
+the middle so that the two replicas' trees start at equal distances. The
+top's spine runs along the whole south edge, so any position suits it.
 
 Power grid
 ----------
@@ -167,8 +191,19 @@ cut into eight vertical strips of equal count from west to east, and each
 strip becomes one chain from ``scan_in[i]`` to ``scan_out[i]``. A chain
 climbs the west half of its strip and comes back down the east half, so it
 starts and ends near the south edge. The kit's scan flop has only QN, so
-each chain inverts from flop to flop. The 2,277 flops give chains of 284
+each chain inverts from flop to flop. The 2,275 flops give chains of 284
 and 285 flops.
+
+Timing views
+------------
+
+The top reads the bank's abstract LEF and its Liberty views at SS, TT and
+FF from ``build/bank``. Each view is written in its own session with one
+corner loaded, so that no view takes another corner's clock-to-output.
+The views are written from ``flow/bank/abstract.sdc``, which has the port
+budgets but no driving cells, because ``write_timing_model`` would count
+the clock port's driver into every arc. The functional and shift
+constraints read the drivers from ``constraints/lwaftr_bank_drivers.sdc``.
 
 Checks
 ------

@@ -20,8 +20,8 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
 BANK_ORFS_RESULTS = $(BANK_DIR)/orfs/results/asap7/lwaftr_bank/base
 BANK_ORFS_REPORTS = $(BANK_DIR)/orfs/reports/asap7/lwaftr_bank/base
 
-BANK_SDC = constraints/lwaftr_bank_ports.sdc constraints/lwaftr_bank_func.sdc \
-  constraints/lwaftr_bank_shift.sdc flow/bank/abstract.sdc
+BANK_SDC = constraints/lwaftr_bank_ports.sdc constraints/lwaftr_bank_drivers.sdc \
+  constraints/lwaftr_bank_func.sdc constraints/lwaftr_bank_shift.sdc flow/bank/abstract.sdc
 BANK_SYNTH_INPUTS = $(BANK_RTL) flow/bank/config.mk flow/bank/synth.tcl
 BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth.v flow/bank/config.mk flow/bank/floorplan.tcl \
   flow/bank/pdn.tcl flow/bank/settings.tcl flow/common/load.tcl flow/common/scan.tcl \

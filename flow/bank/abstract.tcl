@@ -7,11 +7,6 @@ set corner $::env(BANK_CORNER)
 load_kit $corner $bank_macros
 read_db $bank_dir/placed.odb
 
-# The view is written without driving cells, because write_timing_model
-# counts the clock port's driver into every arc. The flow constraints leave
-# the scan enable free, so the view keeps the scan arcs too.
-rename set_driving_cell set_driving_cell_unused
-proc set_driving_cell {args} {}
 read_sdc $abstract_sdc
 
 load_parasitics

@@ -40,7 +40,11 @@ source $::kit_dir/openRoad/make_tracks.tcl
 # every SRAM pin lies on a routing track.
 set m4_pitch 0.048
 set north_y [expr {floor(($core_top - $sram_height) / $m4_pitch) * $m4_pitch}]
-set south_y [expr {$north_y - $sram_height}]
+
+# The two SRAMs of a column stand one M4 pitch apart. The north one's
+# lowest pin lies 0.048 um above its edge, and the south one's blockage is
+# wide metal, which needs 0.072 um.
+set south_y [expr {$north_y - $sram_height - $m4_pitch}]
 set column_x(u_up,west) 0
 set column_x(u_up,east) [expr {$sram_width + $channel_um}]
 set column_x(u_dn,west) [expr {2 * $sram_width + $channel_um}]
@@ -102,15 +106,36 @@ tapcell -distance $tap_distance_um \
 source flow/bank/pdn.tcl
 
 # pins
-# Every signal pin is on the south edge on M5, and none lies below the middle
-# columns, whose strip of band carries the nets between the replicas. The
-# write port is below the upstream channel, next to the upstream lookup pins,
-# and the downstream pins are below the east half. The clock is at the
-# centre, between the replicas' trees. Pins keep off the M5 supply straps.
+# Every signal pin is on the south edge on M5. None lies below the middle
+# columns, whose strip of band carries the nets between the replicas, and
+# the pin fields stop short of the strip's two mouths, where those nets
+# enter it. Each replica's lookup pins lie below its own channel, where
+# their logic is. The write port goes to both replicas, so its data is
+# split between the outer ends of the two fields, low half and controls
+# west and high half east, which gives both halves of the band about the
+# same number of port registers. The clock is at the centre, between the
+# replicas' trees.
 set middle [expr {$die_width / 2}]
-set west_end $column_x(u_up,east)
-set east_start [expr {$column_x(u_dn,west) + $sram_width}]
-set write_start [expr {$sram_width}]
+set west_end [expr {$column_x(u_up,east) - $mouth_clearance_um}]
+set east_start [expr {$column_x(u_dn,west) + $sram_width + $mouth_clearance_um}]
+
+set write_width [llength [get_ports wr_data*]]
+set write_west [get_ports {wr_valid wr_read wr_swap wr_replica* wr_bucket* wr_slot*}]
+set write_east {}
+for {set bit 0} {$bit < $write_width} {incr bit} {
+  if {$bit < $write_width / 2} {
+    lappend write_west [get_ports "wr_data\[$bit\]"]
+  } else {
+    lappend write_east [get_ports "wr_data\[$bit\]"]
+  }
+}
+set upstream_pins [llength [get_ports {up_req_* up_res_*}]]
+set downstream_pins [llength [get_ports {dn_req_* dn_res_*}]]
+set upstream_start [expr {$west_end * [llength $write_west] / ($upstream_pins + [llength $write_west])}]
+set east_field [expr {$die_width - $east_start}]
+set downstream_end [expr {$east_start + $east_field * $downstream_pins / ($downstream_pins + [llength $write_east])}]
+
+# Pins keep 0.1 um off the M5 supply straps.
 set exclusions {-exclude left:* -exclude right:* -exclude top:*}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -124,9 +149,10 @@ foreach net {VDD VSS} {
   }
 }
 
-set_io_pin_constraint -pin_names {up_req_* up_res_*} -region bottom:0-$write_start
-set_io_pin_constraint -pin_names {wr_*} -region bottom:$write_start-$west_end
-set_io_pin_constraint -pin_names {dn_req_* dn_res_*} -region bottom:$east_start-$die_width
+set_io_pin_constraint -pin_names $write_west -region bottom:0-$upstream_start
+set_io_pin_constraint -pin_names {up_req_* up_res_*} -region bottom:$upstream_start-$west_end
+set_io_pin_constraint -pin_names {dn_req_* dn_res_*} -region bottom:$east_start-$downstream_end
+set_io_pin_constraint -pin_names $write_east -region bottom:$downstream_end-$die_width
 set_io_pin_constraint -pin_names {clk} \
   -region bottom:[expr {$middle - 1}]-[expr {$middle + 1}]
 
@@ -137,7 +163,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set_io_pin_constraint -pin_names [get_ports "scan_in\[$chain\] scan_out\[$chain\]"] \
     -region bottom:[expr {$chain * $eighth}]-[expr {($chain + 1) * $eighth}]
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$exclusions
+
+# Pins stand at least three M5 tracks apart. At two tracks the placer had
+# packed the write and downstream pins against the strip's mouths, where
+# detailed routing failed.
+place_pins -hor_layers M4 -ver_layers M5 {*}$exclusions \
+  -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 # supply pins
 # Every M5 strap is a pin of its net, so the top reaches the grid from M6

@@ -16,10 +16,10 @@ set block [ord::get_db_block]
 # south band
 # The bank's port registers stand in the south band, together with the logic
 # between them and the replicas' own registers: the write data gating and
-# address select after the input registers, and the slot select and the
-# swap of a table read before the result registers. Every net between the
-# two replicas then crosses in the band, below the middle SRAM columns,
-# instead of straight over them, where only M5 runs.
+# address select after the input registers, and the slot select before
+# the result registers. Every net between the two replicas then crosses in
+# the band, below the middle SRAM columns, instead of straight over them,
+# where only M5 runs.
 proc is_register {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -86,7 +86,7 @@ foreach net $inputs {
   }
 }
 
-# result registers, reached through at most one inverter, and the logic before them
+# result registers with their port inverters, and the logic before them
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -98,19 +98,23 @@ proc driver_of {net} {
 
 foreach net $outputs {
   set register [driver_of $net]
+  set inverter ""
   if {$register ne "" && [is_logic $register]} {
-    set source ""
-    foreach pin [$register getITerms] {
+    set inverter $register
+    set register ""
+    foreach pin [$inverter getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set source [driver_of [$pin getNet]]
+        set register [driver_of [$pin getNet]]
       }
     }
-    set register $source
   }
   if {$register eq "" || ![is_register $register]} {
     continue
   }
   dict set band_cells $register 1
+  if {$inverter ne ""} {
+    dict set band_cells $inverter 1
+  }
   set pending [list [[$register findITerm D] getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -318,7 +322,13 @@ utl::info FLW 122 [format "Utilization %.1f%% (cells and taps %.0f um2, macros %
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # congestion estimate
-# Global routing here only measures overflow. The database written above
-# carries no routes.
+# Global routing here only measures overflow, and the database written
+# above carries no routes. It keeps the kit's layer adjustment, without
+# which it saw room at the strip's mouths that detailed routing lacked.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# The clock is still one ideal net to every flop, which no tree will
+# follow, so it is left out of the estimate.
+[$block findNet clk] setSpecial
 file delete -force $report_dir/place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
