@@ -32,7 +32,7 @@ ci: | $(BUILD)
 	$(MAKE) -j3 ci-top-function ci-bank-function ci-flow
 
 ci-top-function: | $(BUILD)
-	signoff run signoff/lwaftr_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top-function
+	signoff run signoff/lwaftr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top-function
 
 ci-bank-function: | $(BUILD)
 	signoff run signoff/lwaftr_bank.toml --only lock,design,bench,mutants -j 3 --out $(CI_OUT)/bank-function
