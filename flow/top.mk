@@ -59,9 +59,12 @@ top-place: $(TOP_BUILD)/placed.odb
 $(TOP_BUILD)/synth.stamp: top-force
 	$(call top_stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
 
+# The two steps run as separate makes, so a parallel parent never starts
+# the second before the first has written its RTLIL.
 $(TOP_BUILD)/1_2_yosys.v: $(TOP_BUILD)/synth.stamp
 	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) do-yosys-canonicalize
+	$(TOP_ORFS) do-yosys
 	test -s $@
 
 # floorplan, scan replacement, taps and power grid
