@@ -124,11 +124,13 @@ planned does not exist yet.
        375.8 um square, 9% more area.
      - minor
      - The specification states the sensitivity. The channel width comes
-       from a placed trial of the bank before the top's outline is fixed,
-       and the east strip narrows first.
-     - placed trials of the bank in run ``bank-crossings``, which set the
-       band and the channels, and the top's floorplan run
-       ``top-floorplan-outline``
+       from a placed trial of the bank before the top's outline is fixed.
+       The placed top showed that the east strip needs its planned 50 um,
+       so the west strip takes up any change of width instead.
+     - placed trials of the bank in runs ``bank-crossings`` and
+       ``bank-band-pins``, which set the band and the channels, and the
+       top's runs ``top-floorplan-outline``, ``top-place-west-strip`` and
+       ``top-place-bank-views``
    * - DR-12
      - At 1.8 W/mm2 over the banks, a 50 um bump lattice read as one
        source point per bump gives about 3.1% drop, over the top's share
@@ -172,3 +174,17 @@ planned does not exist yet.
      - The ready flops take ``rst_n``, its registered copy and the
        clear-done flag, so they stay low until the clear has ended.
      - ``reset``
+
+Changes after the review
+------------------------
+
+One change has been made since the review. The bank's first placed trials
+found about 146 result bits crossing between the two replicas in the
+south band, because the first interface draft carried the key half of a
+table read on the upstream bus and the interface ID half on the
+downstream bus, whichever replica gave them. Each replica now answers on
+its own bus, as the plan words it, and the top's merge picks the halves by
+the held ``wr_swap``. The ``ecc`` run covers the swapped re-reads of the
+settle, and run ``bank-band-pins`` the placement that followed. This
+change has not yet had a review by reviewers outside the design, so it is
+listed here as open.

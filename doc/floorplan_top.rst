@@ -18,44 +18,50 @@ once back from them, and leaves on the east edge.
      - y (um)
      - contents
    * - west strip
-     - 0.27 to 37.10
+     - 0.27 to 35.81
      - full height
      - ingress, rules, port-set map, hashes (T0)
    * - bank cluster
-     - 37.10 to 317.51
-     - 0.27 to 367.37
+     - 35.81 to 311.54
+     - 0.27 to 361.43
      - four banks, 4 um between the columns
    * - spine
-     - 37.10 to 317.51
-     - 179.82 to 187.82
+     - 35.81 to 311.54
+     - 176.85 to 184.85
      - crossbar, bank clock and scan connections
    * - east strip
-     - 317.51 to 367.47
+     - 311.54 to 361.53
      - full height
      - merge (T6), prefix table (T7, T8), outputs, engine, shadow SRAMs
 
 The script ``flow/top/floorplan.tcl`` computes every figure here from the
 views that it reads, so a new bank abstract moves the plan without edits. The
-figures below are those of the bank's abstract at 138.186 x 179.55 um.
+figures below are those of the bank's abstract at 135.864 x 176.58 um (run
+``bank-band-pins``), as the placed top of run ``top-place-bank-views`` has
+them.
 
 Outline
 -------
 
-The cluster is 2 x 138.19 + 4 = 280.37 um wide and 2 x 179.55 + 8 = 367.1 um
-tall, so it sets the die's height. We round the core up to whole rows (1,360
-rows of 0.27 um, 367.2 um) and add one row all round, so the outer rails and
-their vias stay inside the die. The die is therefore 367.74 um square, an
-aspect of exactly 1.
+The cluster is 2 x 135.864 + 4 = 275.73 um wide and 2 x 176.58 + 8 =
+361.16 um tall, so it sets the die's height. We round the core up to whole
+rows (1,338 rows of 0.27 um, 361.26 um) and add one row all round, so the
+outer rails and their vias stay inside the die. The die is therefore
+361.8 um square, an aspect of exactly 1.
 
 The east strip keeps the planned 50 um, which holds the 20.3 um shadow stack
 and about 30 um of logic beside it. The west strip takes the rest of the
-width, at least 20 um, here 36.8 um. Its logic (ingress, both rule sets,
+width, at least 20 um, here 35.53 um. Its logic (ingress, both rule sets,
 port-set maps and hashes) spread 150 um along a 20 um strip and missed the
-clock there by 345 ps. In 36.8 um the same netlist met it.
+clock there by 345 ps. At 36.8 um the same netlist met it (run
+``top-place-west-strip``). At 35.53 um the current netlist meets it with
++8.0 ps at SS, an estimate, and the rule match is not among the 20 worst
+paths (run ``top-place-bank-views``).
 
 Each micron of bank height adds 2 um to the die. Each micron of bank width
 adds 2 um to the cluster, which the west strip gives up first, down to 20 um,
-and the die grows beyond that.
+and the die grows beyond that. With the current bank the west strip is
+15.5 um wider than that minimum.
 
 Macros
 ------
@@ -69,23 +75,23 @@ Macros
      - orientation
    * - ``u_bank0``, ``u_bank1``
      - ``lwaftr_bank``
-     - (37.10, 187.82), (179.33, 187.82)
+     - (35.81, 184.85), (175.68, 184.85)
      - R0
    * - ``u_bank2``, ``u_bank3``
      - ``lwaftr_bank``
-     - (37.10, 0.27), (179.33, 0.27)
+     - (35.81, 0.27), (175.68, 0.27)
      - MX
    * - first shadow SRAM (banks 0 and 1)
      - ``fakeram7_2048x39``
-     - (347.14, 200.83)
+     - (341.20, 194.93)
      - R0, pins west
    * - second shadow SRAM (banks 2 and 3)
      - ``fakeram7_2048x39``
-     - (347.14, 34.22)
+     - (341.20, 28.32)
      - R0, pins west
    * - prefix register files (``u_prefix.u_ds_prefix``, ``u_us_prefix``)
      - ``fakeregfile_64x64``
-     - (319.47, 193.82), (319.47, 145.82)
+     - (313.53, 190.90), (313.53, 142.90)
      - MY, pins east
 
 The shadow SRAMs are stacked flush with the east and north edges with their
@@ -143,7 +149,9 @@ Pins
      - under the east strip, 0.32 um pitch, ``rst_n`` westmost
 
 The east pins use M6 because the shadow SRAMs block M1 to M4 up to the edge.
-The south pins use M7 to keep clear of the M5 straps.
+The south pins use M7 to keep clear of the M5 straps. In run
+``top-place-bank-views`` the spine's centre line is at y = 180.85 um, and
+the integration notes give the resulting pin positions.
 
 The reset needs care. ``rst_n`` arrives 550 ps into the cycle and goes
 straight to the ready flops of the request ports in the west and of the
@@ -151,8 +159,9 @@ configuration port in the east. With the pin beside the configuration port,
 the placer puts all the ready flops in the east strip next to the engine,
 whose ``clear_done`` they also take, and the request readies spend their
 400 ps output budget on the way back to the west edge along the spine. At
-placement ``rst_n`` has 183 ps to spare and the request readies 86 ps. A pin
-at the spine's west end or under the south banks did worse after global
+placement in run ``top-place-bank-views`` the downstream request ready has
+71 ps to spare, and no path from ``rst_n`` is among the 20 worst. A pin at
+the spine's west end or under the south banks did worse after global
 routing (see the run records).
 
 Power grid

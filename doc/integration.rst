@@ -2,15 +2,17 @@ Anole-LWAFTR integration notes
 ==============================
 
 The slice is delivered as one hard block, ``lwaftr_top``, which the chip
-places once per packet pipeline. It is planned as a square of about 368 um,
-which contains four placements of the bank partition ``lwaftr_bank`` and
-four SRAMs of its own. It runs on one clock and one synchronous reset, talks
-to the packet parser, the encapsulation stage and the CPU port over
-registered ports, and takes its supply from the chip's bump array through
-its own M8 and M9 straps. No run has reached routing yet, so every size,
-power and position below is planned or estimated, and the views are not
-built yet. The top floorplan document gives the outline and the pin
-positions as the floorplan script places them.
+places once per packet pipeline. It is a square of 361.8 um, which
+contains four placements of the bank partition ``lwaftr_bank`` and four
+SRAMs of its own. It runs on one clock and one synchronous reset, talks to
+the packet parser, the encapsulation stage and the CPU port over registered
+ports, and takes its supply from the chip's bump array through its own M8
+and M9 straps. The outline and the pin positions below are those of the
+placed top of run ``top-place-bank-views``. The floorplan script derives
+them from the bank's abstract, so they can still move with the bank. No run
+has reached routing yet, so every power and timing figure is an estimate,
+and the views are not built yet. The top floorplan document gives the
+derivation.
 
 What the slice needs from the chip
 ----------------------------------
@@ -20,7 +22,7 @@ Clock
 
 ``clk`` runs at 1.0 GHz in function and 100 MHz in scan shift, and is the
 only clock. The pin is on the west edge, on the centre line of the spine
-between the two rows of banks, about half way up. The port budgets assume
+between the two rows of banks, at y = 180.83 um. The port budgets assume
 that the pin is driven like a ``BUFx4_ASAP7_75t_R``. The slice builds its
 own tree along the spine and balances the banks and its own flops inside the
 block, so the chip sees one clock sink whose insertion delay comes from the
@@ -94,42 +96,61 @@ Ports
 
 Port budgets count from the mean clock arrival at the slice's port
 registers. The chip side has the "outside" figure, and every minimum delay
-is 0 ps. The positions come from the top's floorplan script and will be
-confirmed by the first routed run.
+is 0 ps. Positions are the pins' centres in run ``top-place-bank-views``,
+measured from the south-west corner of the die, as y on the west and east
+edges and as x on the south edge. The first routed run will confirm them.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge, layer
+     - position (um)
      - outside
      - driver, load
    * - ``clk``
-     - west, M4, at the spine
+     - west, M4
+     - 180.83, on the spine's centre line
      - clock pin
      - BUFx4_ASAP7_75t_R
    * - ``us_req_*`` (with ``us_req_ready``)
-     - west, M4, north of the spine
+     - west, M4
+     - 184.86 to 277.50
      - 400 ps
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``ds_req_*`` (with ``ds_req_ready``)
-     - west, M4, south of the spine
+     - west, M4
+     - 145.64 to 176.84
      - 400 ps
      - BUFx4_ASAP7_75t_R, 10 fF
    * - ``us_vdt_*``, ``ds_res_*``
-     - east, M6, centred on the spine
+     - east, M6
+     - 149.20 to 212.18
      - 450 ps
      - 20 fF
    * - ``cfg_in_*``, ``cfg_out_*``, ``rst_n``
-     - south, M7, below the east strip
+     - south, M7
+     - 313.04 to 355.92
      - 550 ps
      - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``scan_en``, ``scan_in``
-     - west, M4, near the south-west corner
+   * - ``scan_in[7:0]``
+     - west, M4
+     - 290.84 to 297.56
      - 40% of the period
      - BUFx4_ASAP7_75t_R
-   * - ``scan_out``
-     - east, M6, near the south-east corner
+   * - ``scan_en``, ``scan_in[15:8]``
+     - west, M4
+     - 113.15 to 120.83
+     - 40% of the period
+     - BUFx4_ASAP7_75t_R
+   * - ``scan_out[7:0]``
+     - east, M6
+     - 230.86 to 237.58
+     - 40% of the period
+     - 10 fF
+   * - ``scan_out[15:8]``
+     - east, M6
+     - 124.11 to 130.83
      - 40% of the period
      - 10 fF
 

@@ -37,7 +37,7 @@ Structure
      - the four H3 buckets of one key
    * - ``lwaftr_merge``
      - T6: lowest-bank merge of the four banks' results, and the routing
-       of the engine's results
+       of the engine's results, with the swap of a read's halves undone
    * - ``lwaftr_prefix``
      - T7 and T8: the two prefix register files, B4 address, spoof compare,
        output registers
@@ -157,8 +157,8 @@ result register (T6) and takes six cycles for every bank. One cycle is the
 crossing out over the crossbar (T0 to the bank's port register T1), four
 are inside the bank (T1 to its result register T5) and one is the crossing
 back (T5 to T6). The crossbar has no register of its own, so each crossing
-must fit in one cycle over the longest route, which is about 300 um (see
-Crossbar routes).
+must fit in one cycle over the longest route, which is about 275 um with
+the current bank (see Crossbar routes).
 
 If a crossing cannot fit, a register is added on the crossbar and the bank
 gives the cycle back by merging T3 and T4, so the access stays at six
@@ -454,10 +454,11 @@ Top to engine
      - an uncorrectable candidate in any bank, and the hit slot's data
    * - ``rd_valid``, ``rd_key_half``, ``rd_key_err``
      - 1, 72, 1
-     - a READ at T6: the key half from the upstream result bus
+     - a READ at T6: the key half, from the upstream result bus, or from
+       the downstream bus when the held ``wr_swap`` is 1
    * - ``rd_iid_half``, ``rd_iid_err``
      - 72, 1
-     - the interface ID half from the downstream result bus
+     - the interface ID half, from the other bus
 
 A LOOKUP result never reaches the downstream outputs, and a READ result
 reaches neither output.
@@ -487,7 +488,7 @@ edge carries the port registers and the write bus to both channels.
    +------+---------+------+------+---------+------+
    | south band: port registers, write bus         |
    +-----------------------------------------------+
-    up_*   wr_*             clk        dn_* pins
+    wr low   up_*           clk        dn_*    wr high
 
 The band is needed because the SRAMs block M1 to M4 and M5 is vertical in
 this kit. Nothing can cross an SRAM horizontally below M6, and the bank
@@ -537,46 +538,63 @@ for the area, and 25,060 / 176 = 142.4 um gives channels of about 38 um.
 Current bank outline
 ~~~~~~~~~~~~~~~~~~~~
 
-The first placed trials of the bank (run ``bank-crossings``) changed two
-of these figures. About 310 nets cross between the replicas (the write
-data and its controls, the two read halves that ``wr_swap`` exchanges,
-and the clear and scan nets), and they can only cross in the band. With
-an 8 um band, global routing overflowed in 9,693 gcells over the
-back-to-back middle columns, where only M5 crosses an SRAM. The fix took
-an 11 um band, a buffer per replica for each write bit at the foot of its
-channel, no pins and no rows below the middle columns, after which global
-routing converged with no overflow. The logic also came out smaller than
-the first estimate, so the outline is no longer set by utilization. The
-height is fixed by the SRAM stack and the band, and the aspect limit of
-1.3 then sets the narrowest width.
+The placed trials of the bank changed two of these figures. In the first
+(run ``bank-crossings``) about 310 nets crossed between the replicas,
+among them the two read halves that ``wr_swap`` exchanged, and they can only
+cross in the band. With an 8 um band, global routing overflowed in 9,693
+gcells over the back-to-back middle columns, where only M5 crosses an SRAM,
+so that run took an 11 um band. Each replica now answers a table read on its
+own result bus, and the top's merge undoes the swap with the held
+``wr_swap`` (interface document, section "Bank partition ports"). That
+brought the crossings down to 186 nets, mostly the write bus, and the band
+back to the planned 8 um (run ``bank-band-pins``). The band keeps a buffer
+per replica for each write bit at the foot of its channel, and no pins and
+no rows below the middle columns.
 
-.. list-table:: Current bank outline (planned, from the floorplan settings)
+The logic also came out smaller than the first estimate (10,124 cells and
+1,377 um2 after synthesis), so the outline is no longer set by
+utilization. The height is fixed by the SRAM stack and the band, and the
+aspect limit of 1.3 then sets the narrowest width.
+
+.. list-table:: Current bank outline (run ``bank-band-pins``)
    :header-rows: 1
 
    * - item
      - derivation
      - value
    * - core height
-     - 2 x 84 + 11 = 179 um, rounded up to 663 rows of 0.27 um
-     - 179.01 um
+     - 2 x 84 + 0.048 + 7.99 um, rounded up to 652 rows of 0.27 um
+     - 176.04 um
    * - die height
      - one row of margin at the north and south edges, so that the outer
        rails and their vias lie inside the die
-     - 179.55 um
+     - 176.58 um
    * - channels
      - the narrowest that keeps the aspect at or below 1.3
-     - 2 x 35.65 um
+     - 2 x 34.48 um
    * - die width
-     - 66.88 + 71.3 um, rounded up to sites of 0.054 um
-     - 138.186 um
+     - 66.88 + 68.96 um, rounded up to 2,516 sites of 0.054 um
+     - 135.864 um
    * - aspect
-     - 179.55 / 138.186
-     - 1.299
+     - 176.58 / 135.864
+     - 1.2997
+   * - core area
+     - 135.864 x 176.04 um
+     - 23,917 um2
+   * - utilization at placement
+     - (2,088 um2 of cells and taps + 11,236 um2 of SRAMs) / 23,917 um2
+     - 55.7%
 
-The utilization now follows from the outline. It was 53.8% at placement in
-run ``bank-crossings``, below the 56% aim, and the way back to about 55% is
-under Risks. The taller bank grows the top by
-twice its extra height (see Top).
+The two SRAMs of a column stand one M4 pitch (0.048 um) apart, because
+abutted stacks left a spacing error at every joint, so the band is 7.99 um
+and still holds 22 rows. The placed bank has 11,859 cells and 3,288 taps,
+18.8% of the cells SLVT. At SS it meets setup with +54.9 ps and TNS 0 and
+hold with +24.1 ps, estimates with ideal clocks and typical-only SRAM
+views. Global routing with the kit's layer adjustment of 0.25 has no
+overflow. A scratch detailed route without a clock tree left 54 errors, 13
+of them on the ideal clock net and 34 at the west mouth of the crossing
+strip, which is the last crowded spot of the band. Clock tree and hold
+buffers will add about one point of utilization.
 
 Bank pins
 ~~~~~~~~~
@@ -602,17 +620,25 @@ All bank pins are on the south edge, on M5, which is vertical with a
    * - total
      - 436
 
-On every track the pins would need 436 x 0.048 = 21 um. The edge is about
-138 um long, or more than six tracks per pin, which leaves room to keep the
-pins off the M5 supply straps and to put each group below the logic that it
-feeds. No pin lies below the back-to-back middle columns, because that part
-of the band carries the nets between the replicas (run ``bank-crossings``).
-The upstream request and result pins (137) and the write port (143) lie
-below the west half, the downstream pins below the east half, and the clock
-pin at the centre, between the two replicas' trees. Each scan chain has its
-input and output in the eighth of the edge where its flops lie. The bank
-floorplan document gives the regions. The supply pins are the M5 straps
-themselves (see Power).
+The bank therefore has 436 signal pins. On every track they would need
+436 x 0.048 = 21 um of the 135.9 um edge, so they stand three M5 tracks
+(0.144 um) apart and 0.1 um clear of the supply straps. No pin lies below
+the back-to-back middle columns, apart from the clock, the reset, the scan
+enable and the scan pins of chains 3 and 4, because that part of the band
+carries the nets between the replicas. The two pin fields end 4 um short of
+the mouths of that strip.
+
+The write data are split between the fields. The write controls and
+``wr_data[63:0]`` lie below the west column and ``wr_data[127:64]`` below
+the east column. Each replica's lookup pins (137 each) lie below its own
+channel, so their nets rise straight into it. That gives 216 pins in the
+west field and 201 in the east. The clock pin is at the centre, between the
+two replicas' trees, and each scan chain has its input and output in the
+eighth of the edge where its flops lie. With the lookup pins below the
+outer columns, global routing overflowed where the lookup nets turned from
+the band into the channel (run ``bank-band-pins``). The bank floorplan
+document gives the regions. The supply pins are the M5 straps themselves
+(see Power).
 
 Channel width
 ~~~~~~~~~~~~~
@@ -629,11 +655,14 @@ Diffusion Framework for Simultaneous VLSI Placement Beyond Sequential
 Paradigms, abstract).
 
 The first outline gave 38 um from the area. The aspect limit now holds
-the channels at 35.65 um, and their congestion at the pin edges is read
-in every bank run. Each micron added to a channel costs 4 um of top
-width. With the taller bank the top has about 17 um of width to spare
-(see Top), so the channels could widen by up to about 4 um each before
-the die grows, at the cost of the bank's utilization.
+the channels at 34.48 um, and global routing of the placed bank has no
+overflow at the pin edges (run ``bank-band-pins``). Their congestion is
+read in every bank run. Each micron added to a channel costs 4 um of top
+width. The square top has 15.5 um of width beyond the 20 um minimum of the
+west strip (see Top), so the channels could widen by up to about 3.9 um
+each before the die grows. That width now sits in the west strip, whose
+logic missed the clock at 20 um (run ``top-place-west-strip``), so wider
+channels would cost the top's timing as well as the bank's utilization.
 
 Top
 ~~~
@@ -644,17 +673,17 @@ and the south row (``u_bank2``, ``u_bank3``) MX, so all four port edges
 face an 8 um spine between the rows. The crossbar runs along the spine on
 M6 over the banks' port edges, with drops on M7 and M5.
 
-A west strip of about 20 um holds the ingress, the rules, the port-set
-maps and the hashes, and feeds the spine's west end. An east strip holds
-the merge, the prefix table, the output registers, the update engine and
-the two shadow SRAMs, which are stacked against the east edge with their
-pins facing west. The stack is 2 x 166.6 = 333.2 um tall and 20.33 um
-wide. The first outline gave the east strip about 50 um, so about 30 um of
-logic stood beside the stack, and the current bank leaves it about 67 um
-(see the tables below). The two
-prefix register files stand against the cluster's east edge, one on each
-side of the spine, with their pins facing east into the merge and output
-logic. Requests enter on the west edge and results leave on the east
+A west strip holds the ingress, the rules, the port-set maps and the
+hashes, and feeds the spine's west end. It was planned at 20 um, but its
+logic missed the clock at that width (run ``top-place-west-strip``), so it
+now takes all the width that the square leaves beside the cluster and the
+east strip. An east strip of 50 um holds the merge, the prefix table, the
+output registers, the update engine and the two shadow SRAMs, which are
+stacked against the east edge with their pins facing west. The stack is
+2 x 166.6 = 333.2 um tall and 20.33 um wide, so about 30 um of logic
+stands beside it. The two prefix register files stand against the
+cluster's east edge, one on each side of the spine, with their pins facing
+east into the merge and output logic. Requests enter on the west edge and results leave on the east
 edge, over the shadow SRAMs on M6. The configuration port is on the south
 edge below the east strip. The coordinates of every macro and pin are in
 the top floorplan document.
@@ -682,9 +711,9 @@ The first outline had no slack in either axis. Each micron of bank height
 adds 2 um to the top's height, and each micron of channel width adds 4 um
 to its width (two channels in each of two banks). With 42 um channels,
 for example, the top would be 375.76 um wide and, kept square, 9% larger
-in area. If the bank widens a little, the east strip's logic beside the
-shadow narrows first, and the die keeps its size. The height has no such
-reserve, so any growth in bank height grows the die in both axes.
+in area. If the bank widens a little, the west strip narrows first, down
+to 20 um, and the die keeps its size. The height has no such reserve, so
+any growth in bank height grows the die in both axes.
 
 The top's floorplan run with a provisional bank abstract of 143 x 176 um
 (``top-floorplan-outline``) rounded the core up to whole rows of 0.27 um
@@ -692,39 +721,47 @@ and added one row on every side, for a die of 360.72 um square. The
 floorplan script takes the bank's size from its abstract, so the outline
 follows the bank.
 
-.. list-table:: Top outline with the current bank (planned)
+.. list-table:: Top outline with the current bank (run ``top-place-bank-views``)
    :header-rows: 1
 
    * - axis
      - derivation
      - value
    * - height
-     - 179.55 + 8 + 179.55
-     - 367.1 um
+     - 176.58 + 8 + 176.58
+     - 361.16 um
    * - width needed
-     - 20 + 138.186 + 4 + 138.186 + 50
-     - 350.4 um
+     - 20 + 135.864 + 4 + 135.864 + 50
+     - 345.73 um
+   * - core
+     - the larger, rounded up to 1,338 rows of 0.27 um
+     - 361.26 um
    * - outline
-     - square, rounded to rows with one row of margin
-     - about 367.7 um
-   * - east strip
-     - what the square leaves beside the cluster
-     - about 67 um
+     - square, with one row of margin all round
+     - 361.8 x 361.8 um
+   * - west strip
+     - the core less the cluster and the 50 um east strip
+     - 35.53 um
 
-The bank grew 3.55 um in height, so the top grew 7.1 um, which is 4% more
-die area than the first outline. The width now has about 17 um to spare,
-which goes to the east strip.
+The die is 1.8 um wider and taller than the first outline, which is 1.0%
+more area, because each bank is 0.58 um taller than planned and the core
+is rounded up to rows with one row of margin. The bank of run ``bank-crossings``, with its
+11 um band, had made the die 367.74 um square, so the return to the 8 um
+band saved 3.2% of the die. The top placed on this outline meets setup at
+SS with +8.0 ps (an estimate), and after a global route of ten rounds,
+which leaves 108 overflows, the estimate is -95.9 ps.
 
 Crossbar routes
 ~~~~~~~~~~~~~~~
 
 The table gives planned Manhattan distances, with the current bank, from
-the hash registers at the spine's west end and to the merge registers at
-the west side of the east strip, for the middle of each bank's pin
-region. The upstream region is about 17 um wide and the downstream region
-about 52 um, so their far pins add up to about 8 and 26 um. The
-south row mirrors the north row, so ``u_bank2``
-matches ``u_bank0`` and ``u_bank3`` matches ``u_bank1``.
+the hash registers at the spine's west end (x = 35.8 um) and to the merge
+registers at the west side of the east strip (x = 311.5 um), for the middle
+of each bank's pin field, with 4 um from the spine's centre line to the
+bank's edge. The upstream field is about 30 um wide and the downstream
+field about 32 um, so their far pins add about 15 and 16 um. The south row
+mirrors the north row, so ``u_bank2`` matches ``u_bank0`` and ``u_bank3``
+matches ``u_bank1``.
 
 .. list-table::
    :header-rows: 1
@@ -733,24 +770,30 @@ matches ``u_bank0`` and ``u_bank3`` matches ``u_bank1``.
      - ``u_bank0``, ``u_bank2``
      - ``u_bank1``, ``u_bank3``
    * - hash register to the upstream pins
-     - 17 um
-     - 160 um
+     - 36 um
+     - 176 um
    * - hash register to the downstream pins
-     - 121 um
-     - 263 um
+     - 109 um
+     - 249 um
    * - upstream result pins to the merge
-     - 288 um
-     - 146 um
+     - 247 um
+     - 108 um
    * - downstream result pins to the merge
-     - 184 um
-     - 42 um
+     - 175 um
+     - 35 um
 
 The longest routes are the downstream request to ``u_bank1`` and
 ``u_bank3`` and the upstream result from ``u_bank0`` and ``u_bank2``, both
-about 290 um to the far pin and about 300 um with detours. The write port
+about 265 um to the far pin and about 275 um with detours. The write port
 is loaded from the engine through a hold register, and both hops are full
-cycles, so its register can sit near the middle of the spine, within about
-110 um of every bank's write pins.
+cycles. Its data enter every bank below both outer columns, so the write
+bus spans the whole spine, and from the middle of the spine the farthest
+write pin is about 140 um away. In run ``top-place-bank-views`` the placer
+put the write-port register between x = 220 and 324 um, next to the
+engine. At placement the worst path into any bank port still had 398 ps of
+slack and the worst path out of one 447 ps, so no crossing needs a register
+of its own so far. These are estimates against the bank's views, which were
+written before its clock tree.
 
 Clocking and scan
 -----------------
@@ -868,9 +911,9 @@ estimates, until the workload run gives the activity for a measured figure.
      -
      - about 200 mW
 
-Over the slice's square of about 368 um that is about 1.5 W/mm2. A bank
-draws about 46 mW on 24,812 um2 (138.186 x 179.55 um), or about
-1.9 W/mm2, so the density peaks over the banks. The logic figures date
+Over the slice's 361.8 um square that is about 1.5 W/mm2. A bank draws
+about 46 mW on 23,991 um2 (135.864 x 176.58 um), or about 1.9 W/mm2, so
+the density peaks over the banks. The logic figures date
 from the first estimate of 20,000 cells per bank and are likely high.
 
 Timing budgets
@@ -998,19 +1041,19 @@ Risks
        place, while the SLVT cap limits how much faster the logic can be
        made.
      - The channels are read in every bank run. They can widen by about
-       4 um each before the top grows (see Channel width).
-   * - Bank utilization. The SRAM stack and the 11 um band set the bank's
-       height, and the aspect limit its width, so the utilization falls
-       below the 56% aim.
-     - Nearly half of the band's crossings are the read halves that
-       ``wr_swap`` exchanges between the replicas. Doing that exchange in
-       the top's merge instead would let the band return to 8 um and the
-       utilization to about 55%. It changes the bank's ports, the merge
-       and the interface document, so it is an architecture change and
-       gets the same design review as the plan before it is taken up.
+       3.9 um each before the top grows, at the cost of the west strip
+       (see Channel width).
+   * - Bank utilization. The SRAM stack and the band set the bank's
+       height, and the aspect limit its width, so the utilization can
+       fall below the 56% aim.
+     - The read halves that ``wr_swap`` exchanged made nearly half of the
+       band's crossings and held it at 11 um (53.8%). Each replica now
+       answers on its own bus and the merge undoes the swap, so the band
+       is back at 8 um and the placed bank at 55.7% (run
+       ``bank-band-pins``).
    * - Bank height. The die is twice the bank's height plus the spine.
-     - Any growth in height grows the die. The current bank already adds
-       7.1 um to the top (see Top).
+     - Any growth in height grows the die. The current bank makes the die
+       361.8 um, 1.8 um over the first outline (see Top).
    * - Typical-only SRAM views. The macros' views exist only at the
        typical corner.
      - Their cell delays get a 10% derate in both directions, and every

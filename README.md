@@ -33,7 +33,7 @@ estimate.
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization | 135.864 x 176.58 um, aspect 1.2997, 55.7% | `bank-band-pins` |
 | top outline | square, channels at most 10 um | 361.8 um square, 4 um between bank columns, 8 um spine | `top-place-bank-views` |
 | SLVT share | at most 25% of cells per level | bank 18.8%, top 3.8% | `bank-band-pins`, `top-place-bank-views` |
-| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 11,859 placed (10,124 synthesized), top 28,715 placed (26,828 synthesized), slice 76,151 placed | `bank-band-pins`, `top-place-bank-views` |
+| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 11,859 placed (10,124 synthesized), top 28,715 placed (26,975 synthesized), slice 76,151 placed | `bank-band-pins`, `top-place-bank-views` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
 | routing layers | bank M1-M5, top signals to M7, power M8-M9 | set in both flows, not routed yet | none |
 | static IR drop | 3% per rail, 1.0% bank and 2.0% top | not run yet | none |
@@ -69,9 +69,11 @@ Open:
   crossings are timed against a bank clock that is still ideal.
 - The engine's worst-case add takes about 55,000 cycles when the search
   fails (derived in the engine document).
+- The change that keeps each read half on its replica's bus has not had an
+  outside review yet (see the review table).
 
-Cell count and `SLOTS`: the first synthesis gave 10,124 cells per bank and
-26,828 for the top, 67,324 for the slice against the planned 96,000.
+Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and 26,975
+for the top, 67,471 for the slice against the planned 96,000.
 `SLOTS` = 5 would come nearer that count, but it needs ten SRAMs per bank
 and a third shadow SRAM, against the eight SRAMs per bank and 36 macros
 that the statement of work sets, so `SLOTS` stays 4 and no logic is added
