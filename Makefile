@@ -45,9 +45,15 @@ ci-flow: | $(BUILD)
 	$(MAKE) top-synth
 	signoff run signoff/lwaftr_top.toml --early build/top/1_2_yosys.v --out $(CI_OUT)/top-early
 
+# The stages after placement (clock tree, routing, GDS) are not written yet,
+# so the full sign-off cannot run and says so.
+signoff:
+	@echo "make signoff: the flow ends at placement; clock tree, routing and GDS are not built yet"
+	@exit 1
+
 -include model/model.mk
 -include tests/xcheck.mk
 -include flow/bank.mk
 -include flow/top.mk
 
-.PHONY: help lint bench ci ci-top-function ci-bank-function ci-flow
+.PHONY: help lint bench signoff ci ci-top-function ci-bank-function ci-flow
