@@ -286,11 +286,25 @@ also prints how many answers of each kind it checked and how many requests
 were answered from only the old or only the new generation around a
 commit, so that a run that checks nothing shows.
 
+Four-state check after reset
+----------------------------
+
+``make xcheck`` runs a short Icarus bench (``tests/xcheck``) on the RTL
+with every register and memory unknown at the start. Inputs are known from
+time zero and reset is held for four edges. From the second reset edge it
+checks, one signal at a time, that no control output (the three readies,
+``us_vdt_valid``, ``ds_res_valid``, ``cfg_out_valid``, ``cfg_out_last``) is
+X or Z, and that the data outputs are known whenever their valid is high.
+After the clear it sends a rule, a prefix, a binding, a commit, a read and
+a status read under full request traffic, over 8,000 cycles, and prints
+``XCHECK PASS``. It failed as it should on a copy of the RTL without the
+reset of ``cfg_out_valid``. It runs outside CI.
+
 Not covered
 -----------
 
-The bench does not check scan, which has its own shift simulation, or the
-bank partition's ports, which are tested where the bank stands. The bank's
+The bench does not check scan, which needs a shift simulation through the
+stitched chains (not written yet), or the bank partition's ports, which are tested where the bank stands. The bank's
 own 256-cycle clear is only seen through the slice's readies. The exact
 path of a move is accepted as the design reports it, once the bench has
 read every moved entry back.
