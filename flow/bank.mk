@@ -28,6 +28,7 @@ BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth.v flow/bank/config.mk flow/bank/floorp
   $(BANK_SDC)
 BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.odb flow/bank/place.tcl flow/bank/settings.tcl flow/common/load.tcl \
   flow/common/scan.tcl $(BANK_SDC)
+BANK_CTS_INPUTS = $(BANK_DIR)/placed.odb flow/bank/cts.tcl flow/bank/settings.tcl flow/common/load.tcl $(BANK_SDC)
 BANK_ABSTRACT_INPUTS = $(BANK_DIR)/placed.odb flow/bank/abstract.tcl flow/bank/settings.tcl flow/common/load.tcl $(BANK_SDC)
 
 # hash stamp: $(1) stamp file, $(2) input files
@@ -37,12 +38,13 @@ define bank_stamp
 	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check bank-force
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-abstract bank-check bank-force
 bank-force:
 
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/placed.odb
+bank-cts: $(BANK_DIR)/cts.odb
 bank-abstract: $(BANK_DIR)/lwaftr_bank.lef
 
 # synthesis
@@ -72,6 +74,15 @@ $(BANK_DIR)/place.stamp: $(BANK_DIR)/floorplan.odb bank-force
 $(BANK_DIR)/placed.odb: $(BANK_DIR)/place.stamp
 	rm -f $@
 	set -o pipefail; $(BANK_OPENROAD) flow/bank/place.tcl 2>&1 | tee $(BANK_DIR)/logs/place.log
+	test -f $@
+
+# clock tree, with setup repair at SS and hold repair at FF
+$(BANK_DIR)/cts.stamp: $(BANK_DIR)/placed.odb bank-force
+	$(call bank_stamp,$@,$(BANK_CTS_INPUTS))
+
+$(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.stamp
+	rm -f $@
+	set -o pipefail; $(BANK_OPENROAD) flow/bank/cts.tcl 2>&1 | tee $(BANK_DIR)/logs/cts.log
 	test -f $@
 
 # abstract and timing views for the top

@@ -5,7 +5,8 @@ One row for each run that decided something, failed ones too. Timing is at
 the SS corner in the functional mode, from placement with ideal clocks and
 estimated parasitics, on the SRAMs' typical-only views with a 10% derate,
 so every slack here is an estimate. Hold is the placed estimate without a
-clock tree. Overflow counts global-route overflows, DRC the router's
+clock tree, except in run ``bank-cts``, whose slack comes after the clock
+tree and its repairs, setup at SS and hold at FF. Overflow counts global-route overflows, DRC the router's
 violations. Area is the die, with the cells and utilization where they
 decided the run. A dash marks a figure the run did not produce.
 
@@ -103,6 +104,14 @@ Bank partition
      - 0
      - 54
      - 135.864 x 176.58 um, 55.7%, 11,859 cells
+   * - ``bank-cts``
+     - clock tree, setup and hold repair
+     - +20.2
+     - 0
+     - +9.1 at FF
+     - –
+     - –
+     - 135.864 x 176.58 um, 56.4%, 1,134 hold buffers
 
 Top
 ---

@@ -27,7 +27,7 @@ estimate.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank WNS +54.9 ps, TNS 0; top WNS +8.0 ps, TNS 0 at placement, -95.9 ps after a 10-round global route | `bank-band-pins`, `top-place-bank-views` |
-| hold at FF, 8 ps uncertainty | closed | not measured yet (no clock tree) | none |
+| hold at FF, 8 ps uncertainty | closed | bank +9.1 ps after its first clock tree (estimate); top not measured yet | `bank-cts` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization | 135.864 x 176.58 um, aspect 1.2997, 55.7% | `bank-band-pins` |
@@ -61,7 +61,11 @@ Open:
   enable, which no input at the ports reaches, so the shadow's correction
   logic has no test.
 - Clock trees, hold repair, routing, GDS, flat timing, IR drop and the
-  whole sign-off of both levels.
+  whole sign-off of both levels. Only the bank has a first clock-tree
+  stage (`make bank-cts`, run `bank-cts`): +20.2 ps of setup at SS and
+  +9.1 ps of hold at FF after repair, on estimated parasitics, with 1,134
+  hold buffers. Its views for the top are still written from the placed
+  database.
 - The top's estimate after global route is -95.9 ps with 108 overflows
   after 10 rounds. The bank's scratch detailed route leaves 54 errors, 34
   of them at the west mouth of the band's crossing strip.
@@ -96,6 +100,7 @@ also needs Debian's `rumur`.
 | `make model` | the Murphi models of the update protocol (outside CI) |
 | `make xcheck` | the four-state simulation after reset in Icarus (outside CI) |
 | `make bank-place`, `make top-place` | each level's flow up to its placed database |
+| `make bank-cts` | the bank's clock tree with setup and hold repair |
 
 `build/` holds every result and is rebuilt from committed files. Each stage
 reruns when the content of its inputs changes.
