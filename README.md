@@ -19,7 +19,8 @@ routing, GDS and the full sign-off are the next work.
 
 ## Targets and measured results
 
-Figures come from commit 5425318 and the runs named in `runs/`. Timing
+Figures come from commit 5425318 (run `bank-cts` from 6418d92) and the runs
+named in `runs/`. Timing
 at placement uses ideal clocks, estimated parasitics and the SRAMs'
 typical-only views (with a 10% derate), so every timing figure is an
 estimate.
