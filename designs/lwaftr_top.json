@@ -53,6 +53,7 @@
       "+test=commit",
       "+test=ecc",
       "+test=sweep",
+      "+test=shadow_ecc +fakeram7_2048x39_stuck0=084,0001000000,0001000000 +fakeram7_2048x39_stuck1=109,0200000000,0200000000 +fakeram7_2048x39_stuck2=18c,0000040000,0000040000 +fakeram7_2048x39_stuck3=212,0003000000,0003000000 +fakeram7_2048x39_stuck4=294,0002000001,0000000000 +fakeram7_2048x39_stuck5=5b8,1000000000,1000000000",
       "+test=config",
       "+test=reset",
       "+test=workload"

@@ -135,6 +135,21 @@ the clear.
        then written zero. The run makes 2,064 raw writes in about 69,000
        cycles.
      - correction in all 32 slot correctors
+   * - ``+test=shadow_ecc``
+     - Stuck cells in the shadow SRAMs, named by ``fakeram7_2048x39_stuck``
+       plusargs that the SRAM model and the bench both read. Each address
+       holds a word in both lanes. The six cells give a single error in a
+       data bit (bits 24 and 18) and in a check bit (bits 33 and 36) of a
+       free slot, two bits stuck at 1 in a free slot, and two bits stuck
+       at 0 that an added entry sets. For each damaged slot the candidates
+       ahead of it in search order are filled, and then a key is added
+       whose first free candidate it is. A slot with a single error must
+       take the entry and one with an uncorrectable word must be passed
+       over. After the commit, an entry whose shadow word is uncorrectable
+       is still added (not seen in the current view), is not moved by a
+       later add that needs a path through its bucket, and is cleared by
+       a delete.
+     - shadow correction, uncorrectable shadow word
    * - ``+test=config``
      - Responses held back for 700 and 300 cycles with commands queued,
        random ``cfg_out_ready`` and gaps in ``cfg_in_valid``. Unknown

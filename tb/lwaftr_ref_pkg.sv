@@ -179,6 +179,30 @@ package lwaftr_ref_pkg;
     return shadow_word(word[23:0], word[25:24]) == word;
   endfunction
 
+  // Correction of a shadow word as read. A syndrome of weight one is a check
+  // bit error. Returns 0 for an uncorrectable word.
+  function automatic bit shadow_decode(logic [38:0] word, output logic [31:0] data);
+    logic [6:0] syndrome;
+    data = word[31:0];
+    for (int j = 0; j < 7; j++) begin
+      syndrome[j] = ^(word[31:0] & shadow_masks[j]) ^ word[32 + j];
+    end
+    if (syndrome == '0 || $countones(syndrome) == 1) begin
+      return 1;
+    end
+    for (int index = 0; index < 32; index++) begin
+      logic [6:0] column;
+      for (int j = 0; j < 7; j++) begin
+        column[j] = shadow_masks[j][index];
+      end
+      if (syndrome == column) begin
+        data[index] = ~data[index];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // H3 hash
   function automatic logic [7:0] bucket_of(int bank, key_t key);
     logic [7:0] bucket;
@@ -358,6 +382,8 @@ package lwaftr_ref_pkg;
     // table contents as stored, per replica, and the engine's own records
     word_t words [BANKS][2][BUCKETS][SLOTS];
     logic [38:0] shadow [TABLE_SLOTS];
+    logic [38:0] stuck_mask [int];
+    logic [38:0] stuck_value [int];
     rule_set_t rules_current;
     rule_set_t rules_staged;
     logic [1:0] view;
@@ -452,6 +478,43 @@ package lwaftr_ref_pkg;
       return shadow[id][25:24];
     endfunction
 
+    // Stuck cells of the shadow SRAMs. A lane address holds a word in each
+    // lane, so a cell damages the same place in both.
+    function void add_stuck(int address, logic [38:0] mask, logic [38:0] value);
+      for (int lane = 0; lane < 2; lane++) begin
+        int id;
+        id = lane * 2048 + address;
+        if (!stuck_mask.exists(id)) begin
+          stuck_mask[id] = '0;
+          stuck_value[id] = '0;
+        end
+        stuck_mask[id] |= mask;
+        stuck_value[id] = (stuck_value[id] & ~mask) | (value & mask);
+      end
+    endfunction
+
+    // The shadow word as the engine reads it: stuck cells applied, then
+    // corrected. Returns 0 when it is uncorrectable.
+    function bit shadow_read(int id, output logic [31:0] data);
+      logic [38:0] word;
+      if (!stuck_mask.exists(id)) begin
+        data = shadow[id][31:0];
+        return 1;
+      end
+      word = (shadow[id] & ~stuck_mask[id]) | (stuck_value[id] & stuck_mask[id]);
+      return shadow_decode(word, data);
+    endfunction
+
+    function bit shadow_lost(int id);
+      logic [31:0] data;
+      return !shadow_read(id, data);
+    endfunction
+
+    function bit shadow_free(int id);
+      logic [31:0] data;
+      return shadow_read(id, data) && data[25:24] == FREE;
+    endfunction
+
     function void set_shadow(int bank, int bucket, int slot, key_t key, logic [1:0] state);
       if (state == FREE) begin
         shadow[slot_id(bank, bucket, slot)] = '0;
@@ -536,7 +599,7 @@ package lwaftr_ref_pkg;
     endfunction
 
     function bit movable(int node, int excluded);
-      if (node == excluded || shadow_state(node) == FREE) begin
+      if (node == excluded || shadow_lost(node) || shadow_state(node) == FREE) begin
         return 0;
       end
       foreach (path[index]) begin
@@ -553,7 +616,7 @@ package lwaftr_ref_pkg;
       children(path[path.size() - 1], child);
       search_cycles += 20;
       foreach (child[index]) begin
-        if (shadow_state(child[index]) == FREE) begin
+        if (shadow_free(child[index])) begin
           path.push_back(child[index]);
           return 1;
         end
@@ -579,7 +642,7 @@ package lwaftr_ref_pkg;
         for (int s = 0; s < SLOTS; s++) begin
           int id;
           id = slot_id(b, u, s);
-          if (id != excluded && shadow_state(id) == FREE) begin
+          if (id != excluded && shadow_free(id)) begin
             path.push_back(id);
             return 0;
           end
@@ -785,6 +848,9 @@ package lwaftr_ref_pkg;
         bank = id / 1024;
         bucket = (id / SLOTS) % BUCKETS;
         slot = id % SLOTS;
+        if (shadow_lost(id)) begin
+          continue;
+        end
         if (shadow_state(id) == ADDED) begin
           slot_t data;
           if (engine_read(bank, bucket, slot, data)) begin

@@ -1532,6 +1532,173 @@ module lwaftr_tb;
     cycles(20);
   endtask
 
+  // Shadow errors from stuck cells in the shadow SRAMs. The run's plusargs
+  // name the cells, the SRAM model holds them, and the bench reads the same
+  // plusargs. For every stuck address and both lanes, a key is added whose
+  // first free candidate in search order is the damaged slot, so a single
+  // error must leave the slot free and an uncorrectable one must not.
+  int stuck_addresses [$];
+
+  function automatic void read_stuck_cells();
+    for (int entry = 0; entry < 8; entry++) begin
+      string text;
+      logic [10:0] address;
+      logic [38:0] mask;
+      logic [38:0] value;
+      if ($value$plusargs($sformatf("fakeram7_2048x39_stuck%0d=%%s", entry), text)) begin
+        if ($sscanf(text, "%h,%h,%h", address, mask, value) != 3) begin
+          fail({"bench: unreadable stuck cell ", text});
+          continue;
+        end
+        model.add_stuck(int'(address), mask, value);
+        stuck_addresses.push_back(int'(address));
+      end
+    end
+    if (stuck_addresses.size() == 0) begin
+      fail("bench: no stuck cells given for the shadow run");
+    end
+  endfunction
+
+  // Odd buckets that no stuck cell touches
+  function automatic logic [7:0] spare_bucket(ref int next);
+    forever begin
+      bit taken;
+      next += 2;
+      taken = 0;
+      foreach (stuck_addresses[index]) begin
+        if ((stuck_addresses[index] / SLOTS) % BUCKETS == next % BUCKETS) begin
+          taken = 1;
+        end
+      end
+      if (!taken) begin
+        return 8'(next);
+      end
+    end
+  endfunction
+
+  task automatic test_shadow_ecc();
+    key_t targets [$];
+    flow_t target_flows [$];
+    int target_ids [$];
+    int next_bucket;
+    int number;
+    start_up();
+    read_stuck_cells();
+    catch_all();
+    send_commit();
+    wait_config();
+    flows.delete();
+    spoof_percent = 5;
+    stray_percent = 10;
+    traffic = 1;
+
+    next_bucket = -1;
+    number = 0;
+    foreach (stuck_addresses[index]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int id;
+        int bank;
+        logic [3:0][7:0] buckets;
+        key_t target;
+        id = lane * 2048 + stuck_addresses[index];
+        bank = id / 1024;
+        for (int b = 0; b < BANKS; b++) begin
+          buckets[b] = b == bank ? 8'((id / SLOTS) % BUCKETS) : spare_bucket(next_bucket);
+        end
+
+        // every candidate ahead of the damaged slot is taken first
+        repeat (bank * SLOTS + id % SLOTS) begin
+          key_t key;
+          key = cluster_key(4'hf, buckets);
+          send_add(key, number % 8, make_iid(number));
+          flows.push_back(key_flow(key, number % 8, make_iid(number)));
+          number++;
+        end
+        wait_config();
+        target = cluster_key(4'hf, buckets);
+        expect_model(model.find_place(target, -1) == 0 && (model.path[0] == id) != model.shadow_lost(id),
+                     $sformatf("damaged shadow word %0d is the first candidate", id));
+        send_add(target, number % 8, make_iid(number));
+        flows.push_back(key_flow(target, number % 8, make_iid(number)));
+        target_flows.push_back(key_flow(target, number % 8, make_iid(number)));
+        targets.push_back(target);
+        target_ids.push_back(id);
+        number++;
+        wait_config();
+      end
+    end
+
+    // the settle reads every added slot through the shadow
+    send_commit();
+    wait_config();
+    foreach (targets[index]) begin
+      probe(target_flows[index], 1);
+      send_read(targets[index]);
+    end
+    send_status();
+    wait_config();
+    cycles(200);
+
+    // a lost slot at the head of a full candidate set is not moved
+    foreach (targets[index]) begin
+      int id;
+      logic [3:0][7:0] buckets;
+      key_t key;
+      id = target_ids[index];
+      if (id >= 1024 || model.staged_slot(targets[index]) != id || !model.shadow_lost(id)) begin
+        continue;
+      end
+      buckets[0] = 8'((id / SLOTS) % BUCKETS);
+      for (int b = 1; b < BANKS; b++) begin
+        buckets[b] = spare_bucket(next_bucket);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        repeat (b == 0 ? SLOTS - 1 - id % SLOTS : SLOTS) begin
+          key = cluster_key(4'((2 << b) - 1), buckets);
+          send_add(key, number % 8, make_iid(number));
+          flows.push_back(key_flow(key, number % 8, make_iid(number)));
+          number++;
+        end
+      end
+      wait_config();
+      key = cluster_key(4'hf, buckets);
+      expect_model(model.find_place(key, -1) > 0 && model.path[0] != id, "a move past the lost slot");
+      send_add(key, number % 8, make_iid(number));
+      flows.push_back(key_flow(key, number % 8, make_iid(number)));
+      number++;
+      wait_config();
+      expect_model(command_status == ST_OK && model.staged_slot(key) != id && model.staged_slot(targets[index]) == id,
+                   "lost slot kept its entry");
+      send_read(key);
+      send_read(targets[index]);
+      wait_config();
+      break;
+    end
+
+    // An entry whose shadow word was lost stays added after the commit. A
+    // delete writes the zero word, which frees the slot again.
+    foreach (targets[index]) begin
+      if (model.staged_slot(targets[index]) == target_ids[index] && model.shadow_lost(target_ids[index])) begin
+        send_delete(targets[index]);
+        send_add(targets[index], 7, make_iid(1000 + index));
+        target_flows[index] = key_flow(targets[index], 7, make_iid(1000 + index));
+      end
+    end
+    send_commit();
+    wait_config();
+    foreach (targets[index]) begin
+      expect_model(model.staged_slot(targets[index]) == target_ids[index] || model.shadow_lost(target_ids[index]),
+                   "target in its damaged slot");
+      probe(target_flows[index], 1);
+      send_read(targets[index]);
+    end
+    send_status();
+    wait_config();
+    cycles(200);
+    wait_drain();
+    cycles(20);
+  endtask
+
   // Configuration flow: stalled responses, malformed packets, bad arguments
   task automatic test_config();
     key_t keys [$];
@@ -1885,6 +2052,7 @@ module lwaftr_tb;
       "commit": test_commit();
       "ecc": test_ecc();
       "sweep": test_sweep();
+      "shadow_ecc": test_shadow_ecc();
       "config": test_config();
       "reset": test_reset();
       "workload": test_workload();
