@@ -11,7 +11,7 @@ help:
 	@echo "make lint      Verilator lint of the RTL"
 	@echo "make bench     signoff design and bench checks of both levels"
 	@echo "make model     Murphi models of the update protocol (outside CI)"
-	@echo "make signoff   every level to GDS and the whole sign-off (hours)"
+	@echo "make signoff   every level to GDS, the whole sign-off and the own checks (hours)"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -41,19 +41,31 @@ ci-flow: | $(BUILD)
 	$(MAKE) bank-place
 	$(MAKE) bank-check
 	signoff run signoff/lwaftr_bank.toml --early build/bank/placed.def --out $(CI_OUT)/bank-early
-	$(MAKE) bank-abstract
 	$(MAKE) top-synth
 	signoff run signoff/lwaftr_top.toml --early build/top/1_2_yosys.v --out $(CI_OUT)/top-early
 
-# The stages after placement (clock tree, routing, GDS) are not written yet,
-# so the full sign-off cannot run and says so.
-signoff:
-	@echo "make signoff: the flow ends at placement; clock tree, routing and GDS are not built yet"
-	@exit 1
+# Whole sign-off from a clean checkout: both levels to GDS, the command on
+# each, then the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed.
+OWN_CHECKS := scan-flush xcheck flat-timing targets ir-sum
 
--include model/model.mk
--include tests/xcheck.mk
--include flow/bank.mk
--include flow/top.mk
+signoff: | $(BUILD)
+	@failed=""; \
+	$(MAKE) bank-gds bank-abstract || failed="$$failed bank-layout"; \
+	signoff run signoff/lwaftr_bank.toml || failed="$$failed signoff-bank"; \
+	$(MAKE) top-gds || failed="$$failed top-layout"; \
+	signoff run signoff/lwaftr_top.toml || failed="$$failed signoff-top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+include model/model.mk
+include tests/xcheck.mk
+include tests/scan.mk
+include flow/common/gds.mk
+include flow/bank.mk
+include flow/top.mk
+include flow/flat.mk
+include flow/targets.mk
 
 .PHONY: help lint bench signoff ci ci-top-function ci-bank-function ci-flow

@@ -318,18 +318,11 @@ reset of ``cfg_out_valid``. It runs outside CI.
 Not covered
 -----------
 
-The bench does not check scan, which needs a shift simulation through the
-stitched chains (not written yet), or the bank partition's ports, which are tested where the bank stands. The bank's
-own 256-cycle clear is only seen through the slice's readies. The exact
-path of a move is accepted as the design reports it, once the bench has
-read every moved entry back.
-
-The shadow has no diagnostic write. It is written only by the engine,
-with check bits computed from the data, and cleared after every reset, so
-every shadow word read back is a codeword. Its error correction and the
-search's handling of an uncorrectable shadow word are therefore never
-exercised from the ports, and the mutants in that logic survive (see
-Mutants).
+The bench does not check the bank partition's ports, which are tested
+where the bank stands. The bank's own 256-cycle clear is only seen through
+the slice's readies. The exact path of a move is accepted as the design
+reports it, once the bench has read every moved entry back. Scan is checked
+by the shift simulation below, not by the bench.
 
 Coverage
 --------
@@ -357,8 +350,7 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic. The bench must catch 26 and 14 of them, and every run must
 pass with no mutant on. The figures below are from ``signoff run
-signoff/lwaftr_top.toml --only lock,design,bench,mutants -j 4`` with the
-eight runs above.
+signoff/lwaftr_top.toml --only mutants -j 4`` with the nine runs above.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +362,11 @@ eight runs above.
      - required
      - result
    * - all modules
-     - 25 of 30
+     - 28 of 30
      - 1
-     - 5
+     - 2
      - 26
-     - fail
+     - pass
    * - control logic
      - 19 of 20
      - 5
@@ -385,10 +377,13 @@ eight runs above.
 The sweep run catches two mutants in the slot correctors that the random
 single errors of the ecc run had missed: a corrector of bank 2 with a wrong
 column for one bit, and one of bank 0 that never corrects one bit. Each of
-them changes exactly one bit position of one slot in one replica.
+them changes exactly one bit position of one slot in one replica. The
+shadow_ecc run catches three mutants in the shadow's correction that no
+port input could reach before: a syndrome bit, a check-mask bit and the
+uncorrectable flag of lane 0.
 
-No input sequence at the ports can make the remaining survivors change an
-output of the slice, for the reasons below.
+The remaining survivors are listed below with the reason that no run
+catches them.
 
 .. list-table::
    :header-rows: 1
@@ -396,43 +391,22 @@ output of the slice, for the reasons below.
 
    * - number
      - change
-     - why no port shows it
-   * - 5
-     - ``lwaftr_search``, the descend wait's branch moved to the descend
-       cycle, for the search masks only
-     - The masks change in that branch only when the descend read answers
-       uncorrectable, which needs an error in the shadow.
-   * - 9
-     - ``lwaftr_secded39_enc``, the recheck of shadow lane 0 with data bit
-       25 taken as 0 in one check bit
-     - When the staged bit (data bit 25) is set, the syndrome names that
-       single check bit. A check bit error leaves the data as read, so the
-       word is still read correctly.
-   * - 12
-     - ``lwaftr_shadow``, syndrome bit 5 of lane 0 inverted
-     - A clean word gives syndrome 0x20, which again reads as a check bit
-       error with the data unchanged.
-   * - 14
-     - ``lwaftr_secded39_fix``, the uncorrectable flag of lane 0 with a
-       syndrome weight of one taken as even
-     - Only a syndrome of weight one is misjudged, and that needs a stored
-       error.
+     - why no run shows it
+   * - 7
+     - ``lwaftr_search``, the descend wait's test of the child's answer
+       (``rsp_valid[select_child[3]]``) with one constant bit inverted
+     - The branch differs only when the descend read of a word answers
+       uncorrectable after its expand read answered clean. A stuck cell
+       reads the same both times, and a transient error at that cycle
+       would follow the RTL's timing rather than the specification.
    * - 18
      - ``lwaftr_sram_2048x39``, the chip enable of lane 1 held on
      - The macro then also reads while idle, and such a read is never
-       captured. A write still needs the write enable, which only comes
-       with a request, and a stray write at reset is overwritten by the
-       clear.
+       captured. The specification does not state that an idle SRAM is
+       disabled, and the model cannot tell an idle read from a wanted one.
    * - 112 (control)
      - ``lwaftr_bank``, bank 0 taking upstream requests during its own
        clear
      - The top holds every ready low until the shadow clear ends, 2,048
        cycles after reset, and drops what was in flight at the reset edge,
        so no request reaches a bank during its 256-cycle clear.
-
-All five survivors of the first draw sit in the shadow's read path. Four
-need a stored shadow error, and the fifth changes only the macro's pins
-while it is idle. With this design the first draw therefore stays one short
-of its bar. It can only be closed by a way to store a shadow word with an
-error, which would be a change of the interface. Until then the mutant
-check fails.

@@ -29,7 +29,13 @@ BANK_FLOORPLAN_INPUTS = $(BANK_DIR)/synth.v flow/bank/config.mk flow/bank/floorp
 BANK_PLACE_INPUTS = $(BANK_DIR)/floorplan.odb flow/bank/place.tcl flow/bank/settings.tcl flow/common/load.tcl \
   flow/common/scan.tcl $(BANK_SDC)
 BANK_CTS_INPUTS = $(BANK_DIR)/placed.odb flow/bank/cts.tcl flow/bank/settings.tcl flow/common/load.tcl $(BANK_SDC)
-BANK_ABSTRACT_INPUTS = $(BANK_DIR)/placed.odb flow/bank/abstract.tcl flow/bank/settings.tcl flow/common/load.tcl $(BANK_SDC)
+BANK_GRT_INPUTS = $(BANK_DIR)/cts.odb flow/bank/grt.tcl flow/bank/settings.tcl flow/common/load.tcl \
+  flow/common/corners.tcl $(BANK_SDC)
+BANK_ROUTE_INPUTS = $(BANK_DIR)/grt.odb flow/bank/route.tcl flow/bank/settings.tcl flow/common/load.tcl \
+  flow/common/corners.tcl $(BANK_SDC)
+BANK_ECO_INPUTS = $(BANK_DIR)/routed.odb flow/bank/eco.tcl flow/common/eco.tcl flow/bank/settings.tcl \
+  flow/common/load.tcl flow/common/corners.tcl $(BANK_SDC)
+BANK_ABSTRACT_INPUTS = $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef flow/bank/abstract.tcl flow/bank/settings.tcl flow/common/load.tcl $(BANK_SDC)
 
 # hash stamp: $(1) stamp file, $(2) input files
 define bank_stamp
@@ -38,13 +44,17 @@ define bank_stamp
 	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-abstract bank-check bank-force
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-eco bank-gds bank-abstract bank-views bank-check bank-force
 bank-force:
 
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/placed.odb
 bank-cts: $(BANK_DIR)/cts.odb
+bank-grt: $(BANK_DIR)/grt.odb
+bank-route: $(BANK_DIR)/routed.odb
+bank-eco: $(BANK_DIR)/final.odb
+bank-gds: $(BANK_DIR)/final.gds
 bank-abstract: $(BANK_DIR)/lwaftr_bank.lef
 
 # synthesis
@@ -85,8 +95,40 @@ $(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.stamp
 	set -o pipefail; $(BANK_OPENROAD) flow/bank/cts.tcl 2>&1 | tee $(BANK_DIR)/logs/cts.log
 	test -f $@
 
+# global route and repair
+$(BANK_DIR)/grt.stamp: $(BANK_DIR)/cts.odb bank-force
+	$(call bank_stamp,$@,$(BANK_GRT_INPUTS))
+
+$(BANK_DIR)/grt.odb: $(BANK_DIR)/grt.stamp
+	rm -f $@
+	set -o pipefail; $(BANK_OPENROAD) flow/bank/grt.tcl 2>&1 | tee $(BANK_DIR)/logs/grt.log
+	test -f $@
+
+# detailed route and fill
+$(BANK_DIR)/route.stamp: $(BANK_DIR)/grt.odb bank-force
+	$(call bank_stamp,$@,$(BANK_ROUTE_INPUTS))
+
+$(BANK_DIR)/routed.odb: $(BANK_DIR)/route.stamp
+	rm -f $@
+	set -o pipefail; $(BANK_OPENROAD) flow/bank/route.tcl 2>&1 | tee $(BANK_DIR)/logs/route.log
+	test -f $@
+
+# timing ECO on the routed database
+$(BANK_DIR)/eco.stamp: $(BANK_DIR)/routed.odb bank-force
+	$(call bank_stamp,$@,$(BANK_ECO_INPUTS))
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/eco.stamp
+	rm -f $@
+	set -o pipefail; $(BANK_OPENROAD) flow/bank/eco.tcl 2>&1 | tee $(BANK_DIR)/logs/eco.log
+	test -f $@
+
+# GDS: the routed DEF streamed with the kit's cell layouts. The SRAM models
+# have no layout and stay empty cells, as the kit ships them.
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/common/gds.mk
+	$(call level_gds,$(BANK_DIR),lwaftr_bank,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef)
+
 # abstract and timing views for the top
-$(BANK_DIR)/abstract.stamp: $(BANK_DIR)/placed.odb bank-force
+$(BANK_DIR)/abstract.stamp: $(BANK_DIR)/final.odb bank-force
 	$(call bank_stamp,$@,$(BANK_ABSTRACT_INPUTS))
 
 $(BANK_DIR)/lwaftr_bank.lef: $(BANK_DIR)/abstract.stamp
@@ -100,3 +142,9 @@ $(BANK_DIR)/lwaftr_bank.lef: $(BANK_DIR)/abstract.stamp
 # floorplan and scan targets on the placed database
 bank-check: $(BANK_DIR)/placed.odb
 	$(BANK_OPENROAD) scripts/check_floorplan.tcl
+
+# Refresh the committed views that the top reads
+BANK_VIEW_FILES = lwaftr_bank.lef lwaftr_bank_SS.lib lwaftr_bank_TT.lib lwaftr_bank_FF.lib
+bank-views: $(BANK_DIR)/lwaftr_bank.lef
+	mkdir -p views/lwaftr_bank
+	cp $(addprefix $(BANK_DIR)/,$(BANK_VIEW_FILES)) views/lwaftr_bank/

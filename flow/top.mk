@@ -8,7 +8,11 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD := $(TOP_ROOT)/build/top
 TOP_SCRATCH := $(TOP_ROOT)/build/flow-top
-TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/bank
+# The bank's views are committed, so that the top builds without routing the
+# bank first. make bank-views refreshes them, and sign-off holds them to the
+# views that the routed bank gives (rebuilt).
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/views/lwaftr_bank
+TOP_BANK_BUILD := $(TOP_ROOT)/build/bank
 TOP_THREADS := 4
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
@@ -40,6 +44,14 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/1_2_yosys.v $(TOP_ROOT)/flow/top/setup.tcl \
 TOP_PLACE_INPUTS = $(TOP_BUILD)/2_floorplan.odb $(TOP_ROOT)/flow/top/setup.tcl \
   $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/common/scan.tcl $(TOP_ROOT)/flow/top/scan.tcl \
   $(TOP_ROOT)/flow/top/reports.tcl $(TOP_SDC)
+TOP_CTS_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_ROOT)/flow/top/setup.tcl $(TOP_ROOT)/flow/top/cts.tcl \
+  $(TOP_ROOT)/flow/top/reports.tcl $(TOP_SDC)
+TOP_GRT_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_ROOT)/flow/top/setup.tcl $(TOP_ROOT)/flow/top/grt.tcl \
+  $(TOP_ROOT)/flow/common/corners.tcl $(TOP_SDC)
+TOP_ECO_INPUTS = $(TOP_BUILD)/routed.odb $(TOP_ROOT)/flow/top/setup.tcl $(TOP_ROOT)/flow/top/eco.tcl \
+  $(TOP_ROOT)/flow/common/eco.tcl $(TOP_ROOT)/flow/common/corners.tcl $(TOP_SDC)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.odb $(TOP_ROOT)/flow/top/setup.tcl $(TOP_ROOT)/flow/top/route.tcl \
+  $(TOP_ROOT)/flow/common/corners.tcl $(TOP_SDC)
 
 # hash stamp: $(1) stamp file, $(2) input files, $(3) settings text
 define top_stamp
@@ -48,12 +60,17 @@ define top_stamp
 	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-check top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-check top-force
 top-force:
 
 top-synth: $(TOP_BUILD)/1_2_yosys.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # synthesis
 $(TOP_BUILD)/synth.stamp: top-force
@@ -83,6 +100,45 @@ $(TOP_BUILD)/place.stamp: top-force $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
 	test -s $@
+
+# clock tree, with setup repair at SS and hold repair at FF
+$(TOP_BUILD)/cts.stamp: top-force $(TOP_BUILD)/placed.odb
+	$(call top_stamp,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts.tcl
+	test -s $@
+
+# global route and repair
+$(TOP_BUILD)/grt.stamp: top-force $(TOP_BUILD)/cts.odb
+	$(call top_stamp,$@,$(TOP_GRT_INPUTS))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_grt.log flow/top/grt.tcl
+	test -s $@
+
+# detailed route and fill
+$(TOP_BUILD)/route.stamp: top-force $(TOP_BUILD)/grt.odb
+	$(call top_stamp,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route.tcl
+	test -s $@
+
+# timing ECO on the routed database
+$(TOP_BUILD)/eco.stamp: top-force $(TOP_BUILD)/routed.odb
+	$(call top_stamp,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.stamp
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/top/eco.tcl
+	test -s $@
+
+# GDS, with the banks' own layout
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(BANK_DIR)/final.gds $(TOP_ROOT)/flow/common/gds.mk
+	$(call level_gds,$(TOP_BUILD),lwaftr_top,$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_2048x39.lef fakeregfile_64x64.lef) $(TOP_BANK_VIEWS)/lwaftr_bank.lef,$(TOP_BANK_BUILD)/final.gds)
 
 # constraints and taps against the specification's limits
 top-check: $(TOP_BUILD)/placed.odb

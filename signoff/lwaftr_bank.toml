@@ -4,7 +4,7 @@ design = "designs/lwaftr_bank.json"
 
 [files]
 synth = "build/bank/synth.v"
-odb = "build/bank/placed.odb"
+odb = "build/bank/final.odb"
 gds = "build/bank/final.gds"
 
 [[mode]]

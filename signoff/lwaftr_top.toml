@@ -29,9 +29,26 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "lwaftr_bank"
-lef = "build/bank/lwaftr_bank.lef"
-gds = "build/bank/lwaftr_bank.gds"
-lib = { slow = "build/bank/lwaftr_bank_SS.lib", typical = "build/bank/lwaftr_bank_TT.lib", fast = "build/bank/lwaftr_bank_FF.lib" }
+lef = "views/lwaftr_bank/lwaftr_bank.lef"
+gds = "build/bank/final.gds"
+lib = { slow = "views/lwaftr_bank/lwaftr_bank_SS.lib", typical = "views/lwaftr_bank/lwaftr_bank_TT.lib", fast = "views/lwaftr_bank/lwaftr_bank_FF.lib" }
+
+# The committed bank views against those of the routed bank
+[[rebuilt]]
+committed = "views/lwaftr_bank/lwaftr_bank.lef"
+built = "build/bank/lwaftr_bank.lef"
+
+[[rebuilt]]
+committed = "views/lwaftr_bank/lwaftr_bank_SS.lib"
+built = "build/bank/lwaftr_bank_SS.lib"
+
+[[rebuilt]]
+committed = "views/lwaftr_bank/lwaftr_bank_TT.lib"
+built = "build/bank/lwaftr_bank_TT.lib"
+
+[[rebuilt]]
+committed = "views/lwaftr_bank/lwaftr_bank_FF.lib"
+built = "build/bank/lwaftr_bank_FF.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -52,6 +52,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channel trunks
+# Left alone, the builder's upper branches join sinks in both channels, and
+# their nets cross the middle SRAM columns, where no horizontal track is
+# free below M5. Global routing then overflowed on them. Each channel gets a
+# trunk buffer in the band below it instead, which takes every sink west or
+# east of the die's centre line, so every net below the root stays in one
+# channel. The builder buffers the root net to the two trunks again.
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk_y [expr {$south_band_um / 2}]
+set trunk_x(west) [expr {$sram_width + $channel_um / 2}]
+set trunk_x(east) [expr {$die_width - $sram_width - $channel_um / 2}]
+foreach side {west east} {
+  set trunk($side) [odb::dbInst_create $block $trunk_master clock_trunk_$side]
+  set trunk_net($side) [odb::dbNet_create $block clock_trunk_${side}_net]
+  $trunk_net($side) setSigType CLOCK
+  [$trunk($side) findITerm A] connect $clock_net
+  [$trunk($side) findITerm Y] connect $trunk_net($side)
+  $trunk($side) setLocation [ord::microns_to_dbu $trunk_x($side)] [ord::microns_to_dbu $trunk_y]
+  $trunk($side) setPlacementStatus PLACED
+}
+set middle [ord::microns_to_dbu [expr {$die_width / 2}]]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $trunk(west) || $inst eq $trunk(east)} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {$x < $middle ? "west" : "east"}]
+  $iterm disconnect
+  $iterm connect $trunk_net($side)
+}
+foreach side {west east} {
+  utl::info FLW 136 "Clock trunk $side: [expr {[llength [$trunk_net($side) getITerms]] - 1}] sinks."
+}
+detailed_placement
+
 # tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -69,13 +107,15 @@ detailed_placement
 # SRAM clock buffers
 # Nearly every flop sits behind a clock gate, so the ungated tree ends at the
 # gates' clock pins. Each SRAM gets its own buffer beside its clock pin, fed
-# from the ungated net whose nearest sink is closest to that pin. The buffer
-# stands in for the gate's delay, which keeps the SRAM near its flops.
+# from the last ungated net whose driver is closest to that pin. The buffer
+# stands in for the gate's delay, which keeps the SRAM near its flops. Picking
+# by the nearest sink instead once took a net that crossed an SRAM column, and
+# the SRAM's clock came 250 ps late after global routing.
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
 }
 
-set sinks {}
+set leaves {}
 set pending [list $clock_net]
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -90,9 +130,8 @@ while {[llength $pending]} {
           lappend pending [$pin getNet]
         }
       }
-    } elseif {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $net $x $y]
+    } elseif {[regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
+      lappend leaves $net
     }
   }
 }
@@ -102,25 +141,30 @@ foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  foreach sink $sinks {
-    lassign $sink net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  foreach net [lsort -unique $leaves] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
   set sram [$pin getInst]
   set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock
   set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
   $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 131 [format "%s clock from %s, %.1f um from its nearest sink." \
+  utl::info FLW 131 [format "%s clock from %s, %.1f um from that net's driver." \
     [$sram getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 detailed_placement
@@ -148,8 +192,16 @@ set cts_hold_margin 10
 set hold_buffers_before [llength [get_cells -quiet hold*]]
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_case_analysis [get_ports scan_en]
+
+# The kit's hold buffers (HB*xp67) are barred with the other xp cells, for
+# pin access. They have two pins only, and each gives the delay of two or
+# three plain buffers, so they are freed for hold repair alone. With plain
+# buffers, 1,134 of them crowded the band and global routing overflowed there.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin \
   -max_buffer_percent 20
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin
 

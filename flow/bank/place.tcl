@@ -151,7 +151,7 @@ foreach net [$block getNets] {
   foreach replica [dict keys $loads] {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
       "[$net getName]_${replica}_write"]
-    set branch [odb::dbNet_create $block "[$net getName]_${replica}_write"]
+    set branch [odb::dbNet_create $block "[$net getName]_${replica}_write_net"]
     foreach iterm [dict get $loads $replica] {
       $iterm disconnect
       $iterm connect $branch

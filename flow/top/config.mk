@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = lwaftr_top
 export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BANK_VIEWS ?= $(PROJECT_DIR)/build/bank
+BANK_VIEWS ?= $(PROJECT_DIR)/views/lwaftr_bank
 
 # Sources
 # The bank is a hardened block here: its own sources are left out and its

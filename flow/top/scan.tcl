@@ -64,6 +64,57 @@ proc thread_segment {flops from} {
   return $net
 }
 
+# Buffers that placement put between a port and a bank scan pin. Timing-driven
+# placement buffers the RTL's direct port-to-bank scan nets; left in, they
+# would drive the output port beside the new chain and keep dead loads on the
+# input port. Returns the buffers from the port's side inward.
+proc port_buffers {bank_pin} {
+  set buffers {}
+  set net [$bank_pin getNet]
+  if {[$bank_pin isOutputSignal]} {
+    # follow the loads outward to the port
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  } else {
+    # follow the drivers back to the port
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $buffers
+}
+
+proc remove_port_buffers {bank_pin} {
+  set nets {}
+  foreach inst [port_buffers $bank_pin] {
+    lappend nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lsort -unique $nets] {
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $nets]
+}
+
 # Top chain i runs scan_in[i], the top's west flops, bank chains 2j and 2j+1
 # of bank i/4 (j = i%4, wired so in the RTL), the top's east flops, scan_out[i].
 # Flops are split at the die's vertical centre line and cut into 16 bands by
@@ -102,6 +153,9 @@ proc stitch_top_chains {} {
     set last [expr {($chain + 1) * [llength $east] / 16 - 1}]
     set after [walk_order [lrange $east $first $last] [scan_centre $bank_out] [scan_centre $port_out]]
 
+    remove_port_buffers $bank_in
+    remove_port_buffers $bank_out
+
     # before the bank
     set from [$port_in getNet]
     $bank_in disconnect
@@ -122,6 +176,11 @@ proc stitch_top_chains {} {
       $buffer setPlacementStatus PLACED
     }
     lappend lengths [expr {[llength $before] + [llength $after]}]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
   utl::report "Scan stitching: top flops per chain $lengths"
 }

@@ -2,7 +2,7 @@
 
 set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "$project_dir/build/bank"}]
+set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "$project_dir/views/lwaftr_bank"}]
 set_thread_count 4
 
 # Physical views

@@ -1,0 +1,119 @@
+# Bank partition global route, with repair on its parasitics
+
+source flow/bank/settings.tcl
+source flow/common/load.tcl
+source flow/common/corners.tcl
+
+read_db $bank_dir/cts.odb
+load_kit_corners {SS FF} $bank_macros
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
+kit_dont_use
+load_parasitics
+set_wire_rc -clock -layer M5
+# The tree's upper branches join sinks in both channels. With the clock on M4
+# and M5 alone, M4 is the only horizontal layer for them, no M4 track crosses
+# an SRAM, and the band's M4 is full of pin access. The clock may therefore
+# also take M2 and M3, which it needs only through the band.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# After the tree and hold repair, the kit's adjustment of 0.25 did not
+# converge in 150 rounds, and 0.15 left one track short at the west channel's
+# mouth after 100. At 0.10 it converges in about 30 rounds, with no layer
+# above 33% in use.
+set route_adjustment 0.10
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+set report_dir $bank_dir/reports
+file mkdir $report_dir
+
+proc report_stage {stage} {
+  foreach {corner side} {SS max FF min SS min} {
+    set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+    utl::info FLW 141 [format "%s: worst %s slack at %s %.1f ps." $stage $side $corner $slack]
+  }
+}
+
+# nets between the channels
+# A net with pins in both channels, none of them in the band, has no path
+# within its own bounding box, since no horizontal track crosses the middle
+# SRAM columns. The global router keeps to that box and overflowed over the
+# columns instead. Such a net gets a buffer in the band below its far
+# channel, which drives the far loads and brings the band into the box.
+set block [ord::get_db_block]
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set centre [expr {$die_width / 2}]
+set band_top [expr {$south_band_um + 0.27}]
+set mouth_x(west) [expr {$sram_width + $channel_um / 2}]
+set mouth_x(east) [expr {$die_width - $sram_width - $channel_um / 2}]
+set crossing_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver_side ""
+  set loads(west) {}
+  set loads(east) {}
+  set lowest 1e9
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set lowest [expr {min($lowest, $y)}]
+    set side [expr {$x < $centre ? "west" : "east"}]
+    if {[$iterm isOutputSignal]} {
+      set driver_side $side
+    } else {
+      lappend loads($side) $iterm
+    }
+  }
+  if {$lowest < $band_top || $driver_side eq ""} {
+    continue
+  }
+  set far [expr {$driver_side eq "west" ? "east" : "west"}]
+  if {![llength $loads($far)]} {
+    continue
+  }
+  set name [$net getName]_band_$far
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads($far) {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [ord::microns_to_dbu $mouth_x($far)] [ord::microns_to_dbu [expr {$south_band_um / 2}]]
+  $buffer setPlacementStatus PLACED
+  incr crossing_buffers
+}
+utl::info FLW 143 "$crossing_buffers nets between the channels buffered in the band."
+detailed_placement
+
+# global route
+# Overflow stops the stage: global_route without -allow_congestion fails.
+pin_access
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair on the global route's parasitics, with the same margins as after the
+# tree; the scan enable is released for hold, as there
+set route_setup_margin 10
+set route_hold_margin 10
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
+  -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "global route after repair"
+check_placement -verbose
+write_db $bank_dir/grt.odb
+
