@@ -44,7 +44,7 @@ define bank_stamp
 	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then echo $$hash > $(1); fi
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-eco bank-gds bank-abstract bank-views bank-check bank-force
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-eco bank-gds bank-abstract bank-views bank-views-grt bank-check bank-force
 bank-force:
 
 bank-synth: $(BANK_DIR)/synth.v
@@ -148,3 +148,10 @@ BANK_VIEW_FILES = lwaftr_bank.lef lwaftr_bank_SS.lib lwaftr_bank_TT.lib lwaftr_b
 bank-views: $(BANK_DIR)/lwaftr_bank.lef
 	mkdir -p views/lwaftr_bank
 	cp $(addprefix $(BANK_DIR)/,$(BANK_VIEW_FILES)) views/lwaftr_bank/
+
+# Views from the global-route database, for the top before the bank is routed
+bank-views-grt: $(BANK_DIR)/grt.odb
+	mkdir -p views/lwaftr_bank
+	for corner in SS TT FF; do \
+	  BANK_CORNER=$$corner $(BANK_OPENROAD) flow/bank/abstract_grt.tcl > $(BANK_DIR)/logs/abstract_grt_$$corner.log 2>&1 || exit 1; \
+	done

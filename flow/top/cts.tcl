@@ -39,6 +39,44 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 201 "[llength $sram_clocks] SRAM and [llength $bank_clocks] bank clock pins taken off the tree."
 
+# strip trunks
+# Built over the whole die, the tree's upper branches crossed the bank
+# cluster, where no buffer can stand, and one branch of 207 flops came
+# 380 ps after the rest. Each strip gets a trunk buffer at the spine's end
+# instead, which takes every sink on its side of the die's centre line. The
+# builder buffers the root net to the two trunks along the spine.
+set banks [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {[$block findInst $name] getBBox}]
+set cluster_west [[lindex $banks 0] xMin]
+set cluster_east [[lindex $banks 1] xMax]
+set spine_y [expr {([[lindex $banks 2] yMax] + [[lindex $banks 0] yMin]) / 2}]
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set trunk_x(west) [expr {$cluster_west - [ord::microns_to_dbu 10]}]
+set trunk_x(east) [expr {$cluster_east + [ord::microns_to_dbu 10]}]
+foreach side {west east} {
+  set trunk($side) [odb::dbInst_create $block $trunk_master clock_trunk_$side]
+  set trunk_net($side) [odb::dbNet_create $block clock_trunk_${side}_net]
+  $trunk_net($side) setSigType CLOCK
+  [$trunk($side) findITerm A] connect $clock_net
+  [$trunk($side) findITerm Y] connect $trunk_net($side)
+  $trunk($side) setLocation $trunk_x($side) $spine_y
+  $trunk($side) setPlacementStatus PLACED
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $trunk(west) || $inst eq $trunk(east)} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {$x < $die_centre ? "west" : "east"}]
+  $iterm disconnect
+  $iterm connect $trunk_net($side)
+}
+foreach side {west east} {
+  utl::info FLW 207 "Clock trunk $side: [expr {[llength [$trunk_net($side) getITerms]] - 1}] sinks."
+}
+detailed_placement
+
 # tree
 estimate_parasitics -placement
 repair_clock_inverters
@@ -110,13 +148,173 @@ foreach pin $sram_clocks {
 }
 detailed_placement
 
-# bank clock feed
+# subtree retaps
+# The builder balances the gated branches against the free ones coarsely.
+# After it, one gate's 226 flops came at 698 ps at SS against a mean of
+# 934 ps, and flops next to each other in a scan chain were 200 ps apart.
+# Each gate, and each tree buffer that drives flops directly, is therefore
+# moved to the free tree net within reach whose arrival shifts its flops'
+# mean nearest to the mean of all flops.
+proc flop_arrivals_below {net} {
+  set times {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend times [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      }
+    }
+  }
+  return $times
+}
+
+proc nets_below {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [is_tree_cell $inst]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set free_nets {}
+set roots {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend free_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend roots [list $iterm [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_tree_cell $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      set drives_flops 0
+      foreach load [$output getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          set drives_flops 1
+        }
+      }
+      if {$drives_flops} {
+        lappend roots [list $iterm $output]
+      }
+      lappend pending $output
+    }
+  }
+}
+
+set all_times [flop_arrivals_below $clock_net]
+set mean_all [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set reach [ord::microns_to_dbu 60]
+set retaps 0
+foreach root $roots {
+  lassign $root input output
+  set times [flop_arrivals_below $output]
+  if {![llength $times]} {
+    continue
+  }
+  set shift [expr {$mean_all - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {abs($shift) < 30} {
+    continue
+  }
+  set wanted [expr {[pin_arrival $input] + $shift}]
+  lassign [$input getAvgXY] found pin_x pin_y
+  set current [$input getNet]
+  set below [nets_below $output]
+  set best ""
+  set best_error [expr {abs($shift)}]
+  foreach net $free_nets {
+    if {$net eq $current || $net in $below} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set error [expr {abs([pin_arrival $driver] - $wanted)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    incr retaps
+  }
+}
+
+# Tree buffers left without a load are removed.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+estimate_parasitics -placement
+set times [lsort -real [flop_arrivals_below $clock_net]]
+utl::info FLW 208 [format "%d subtrees moved; flop clock %.1f to %.1f ps at SS, mean %.1f (was %.1f)." \
+  $retaps [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $mean_all]
+
+# bank clock taps
 # A bank's flops see its clock pin's arrival plus the view's insertion
-# delay, about 440 ps at SS, while the top's own flops sit near 530 ps. The
-# banks' pins must therefore be clocked early, about 90 ps after the port,
-# which no net deep in the tree gives near the east banks. They get a feed
-# of their own instead: a buffer at the clock port drives one buffer beside
-# each bank's clock pin along the spine.
+# delay, about 440 ps at SS. Each bank pin gets a buffer beside it, fed from
+# the net that brings its clock nearest to the top's mean flop arrival less
+# that insertion delay: a tree net within reach of the pin, or a feed of its
+# own from the clock port when the banks must be clocked earlier than any
+# such net.
 proc view_insertion_delay {file} {
   set handle [open $file]
   set text [read $handle]
@@ -128,32 +326,6 @@ proc view_insertion_delay {file} {
 }
 set insertion [view_insertion_delay $bank_views/lwaftr_bank_SS.lib]
 
-set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set feed [odb::dbInst_create $block $feed_master bank_clock_feed]
-set feed_net [odb::dbNet_create $block bank_clock_feed_net]
-$feed_net setSigType CLOCK
-[$feed findITerm A] connect $clock_net
-[$feed findITerm Y] connect $feed_net
-set port_box [[$block findBTerm clk] getBBox]
-$feed setLocation [expr {[$port_box xMax] + [ord::microns_to_dbu 2]}] [$port_box yMin]
-$feed setPlacementStatus PLACED
-
-set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-foreach pin $bank_clocks {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set bank [$pin getInst]
-  set name [$bank getName]_clock
-  set buffer [odb::dbInst_create $block $bank_buffer $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-  $buffer setLocation [expr {$pin_x - [$bank_buffer getWidth] / 2}] $pin_y
-  $buffer setPlacementStatus PLACED
-}
-detailed_placement
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
@@ -164,6 +336,82 @@ set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$flop_mean - $insertion}]
 utl::info FLW 204 [format "Flop clock mean %.1f ps at SS, bank insertion %.1f ps, bank pin target %.1f ps." \
   $flop_mean $insertion $target]
+
+set tree_nets {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [is_tree_cell $inst]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend pending [$pin getNet]
+        }
+      }
+    }
+  }
+}
+
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set feed [odb::dbInst_create $block $feed_master bank_clock_feed]
+set feed_net [odb::dbNet_create $block bank_clock_feed_net]
+$feed_net setSigType CLOCK
+[$feed findITerm A] connect $clock_net
+[$feed findITerm Y] connect $feed_net
+set port_box [[$block findBTerm clk] getBBox]
+$feed setLocation [expr {[$port_box xMax] + [ord::microns_to_dbu 2]}] [$port_box yMin]
+$feed setPlacementStatus PLACED
+estimate_parasitics -placement
+
+# The buffer beside the pin and its wire come on top of the tap's arrival.
+set buffer_delay 25.0
+set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set reach [ord::microns_to_dbu 60]
+set feed_used 0
+foreach pin $bank_clocks {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best $feed_net
+  set best_error [expr {abs([get_property [get_pins bank_clock_feed/Y] arrival_max_rise] + $buffer_delay - $target)}]
+  foreach net $tree_nets {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      set error [expr {abs([get_property [get_pins $name] arrival_max_rise] + $buffer_delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq $feed_net} {
+    incr feed_used
+  }
+  set bank [$pin getInst]
+  set name [$bank getName]_clock
+  set buffer [odb::dbInst_create $block $bank_buffer $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr {$pin_x - [$bank_buffer getWidth] / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 205 [format "%s clock from %s, estimated %.1f ps from the target." \
+    [$bank getName] [$best getName] $best_error]
+}
+if {!$feed_used} {
+  odb::dbInst_destroy $feed
+  odb::dbNet_destroy $feed_net
+}
+detailed_placement
 
 # port budgets after the tree
 set ::clock_tree_built 1
