@@ -14,8 +14,9 @@ in their 2 x 2 cluster around the spine, the west strip with ingress and
 port-set maps, and the east strip with the engine beside the two shadow
 SRAMs.
 
-**Not signed off.** The design is placed at both levels. Clock trees,
-routing, GDS and the full sign-off are the next work.
+**Not signed off.** The bank is routed to 561 detailed-route violations
+(stopped after 21 iterations), the top has a clock tree, and no GDS or full
+`signoff run` exists yet. See Status.
 
 ## Targets and measured results
 
@@ -44,38 +45,41 @@ estimate.
 
 ## Status
 
-Closed in this state of the design:
+Figures in this section come from commit d57612c and the runs `bank-grt`
+and `top-cts` in `runs/`. All timing here rests on estimated parasitics and
+the SRAMs' typical-only views.
 
-- the specification, the interface, the review table, the reference model
-  and the two Murphi models of the update protocol (`make model`, both pass);
-- the full RTL of both levels at `SLOTS` = 4, and the self-checking
-  testbench with eight runs, all passing, with the workload figures above;
-- both levels synthesized and placed at full size on their designed
-  floorplans, with placed WNS at SS at or above zero and no global-route
-  overflow in the bank;
-- the four-state check after reset in Icarus (`make xcheck`, passes).
+Closed:
+
+- the specification, interface, review table, reference model and Murphi
+  models; the RTL of both levels and the self-checking testbench, now with
+  nine runs (the run `shadow_ecc` plants stuck cells in the shadow SRAMs);
+- mutants: top 28 of 30 (bar 26) and 19 of 20, bank 27 of 30 and 19 of 20;
+  coverage is checked in `make ci`;
+- RTL freeze: the RTL is frozen at commit e72101a, its last change. Later
+  RTL changes need a reason from a report, a review or a failing test;
+- own checks written, each seen to fail on a damaged input: scan shift
+  simulation (`make scan-flush`, passes on the clock-tree bank netlist and
+  the placed top, 16 chains through all 32 bank chains), flat timing
+  (`make flat-timing`), targets (`make targets`) and the IR-drop sum
+  (`make ir-sum`), and the four-state check (`make xcheck`).
 
 Open:
 
-- Mutants of the top: 25 of 30 against 26, listed in `signoff/pending`.
-  The survivors sit in the shadow's error correction and an idle chip
-  enable, which no input at the ports reaches, so the shadow's correction
-  logic has no test.
-- Clock trees, hold repair, routing, GDS, flat timing, IR drop and the
-  whole sign-off of both levels. Only the bank has a first clock-tree
-  stage (`make bank-cts`, run `bank-cts`): +20.2 ps of setup at SS and
-  +9.1 ps of hold at FF after repair, on estimated parasitics, with 1,134
-  hold buffers. Its views for the top are still written from the placed
-  database.
-- The top's estimate after global route is -95.9 ps with 108 overflows
-  after 10 rounds. The bank's scratch detailed route leaves 54 errors, 34
-  of them at the west mouth of the band's crossing strip.
-- The views of the bank were written before its clock tree, so the top's
-  crossings are timed against a bank clock that is still ideal.
-- The engine's worst-case add takes about 55,000 cycles when the search
-  fails (derived in the engine document).
-- The change that keeps each read half on its replica's bus has not had an
-  outside review yet (see the review table).
+- Bank: global route converges with no overflow after the fixes of run
+  `bank-grt` (setup -20.6 ps at SS on one clock-gate enable from `wr_valid`,
+  hold +6.8 ps at FF). Detailed route went from 9,852 to 561 violations in
+  21 iterations and was stopped; no routed database, GDS or routed views.
+  The committed views in `views/lwaftr_bank` come from the global route.
+- Top: clock tree built (run `top-cts`), setup -73.6 ps at SS and hold
+  -67.9 ps at FF after repair, with about 13,000 hold buffers on scan shift
+  paths. Global and detailed route, GDS and the ECO stage are written but
+  not run.
+- `signoff run` has not run in full at either level; flat timing, the
+  targets check and the IR sum have run only on development data, and
+  fail on the missing final files, as they should.
+- The engine's worst-case add takes about 55,000 cycles; the read-half
+  change has not had an outside review.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and 26,975
 for the top, 67,471 for the slice against the planned 96,000.
@@ -101,7 +105,10 @@ also needs Debian's `rumur`.
 | `make model` | the Murphi models of the update protocol (outside CI) |
 | `make xcheck` | the four-state simulation after reset in Icarus (outside CI) |
 | `make bank-place`, `make top-place` | each level's flow up to its placed database |
-| `make bank-cts` | the bank's clock tree with setup and hold repair |
+| `make bank-cts`, `bank-grt`, `bank-route`, `bank-eco`, `bank-gds`, `bank-abstract` | the bank's later stages |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-gds` | the top's later stages |
+| `make signoff` | both levels to GDS, the sign-off command at both levels and the own checks |
+| `make scan-flush`, `flat-timing`, `targets`, `ir-sum` | the own checks |
 
 `build/` holds every result and is rebuilt from committed files. Each stage
 reruns when the content of its inputs changes.
