@@ -152,6 +152,22 @@ Bank partition
      - –
      - 772
      - 56.41%, 17.68% SLVT
+   * - ``bank-grt-mouth``, 0.45 over the west mouth
+     - global route, stopped: capacity wrapped on M3 and M5, no convergence on M2 and M4 in 40 minutes
+     - –
+     - –
+     - –
+     - not removed
+     - –
+     - same placement as ``bank-grid-row``
+   * - ``bank-grid-row``, lowest row through the strip
+     - clock tree, global route and repair
+     - +4.1
+     - –
+     - +7.4 at FF
+     - 0 after 6 rounds
+     - –
+     - 135.864 x 176.58 um
 
 Top
 ---

@@ -71,14 +71,24 @@ foreach inst [$block getInsts] {
 }
 
 # crossing strip
-# The band below the middle columns gets no rows, so that it has no rails or
-# grid vias and all of M2 to M4 is left to the nets between the replicas.
+# The band below the middle columns gets no rows, so that it has few rails or
+# grid vias and M2 to M4 are left to the nets between the replicas. Only the
+# lowest row runs through: its two rails are all that joins the M5 straps
+# over the middle columns, and the SRAMs under them, to the rest of the grid.
+# Without it, sign-off found VDD and VSS each in pieces, with the supplies of
+# the four middle SRAMs cut off (run bank-signoff). A hard blockage keeps
+# cells out of the row's strip part.
 set strip_west [ord::microns_to_dbu $column_x(u_up,east)]
 set strip_east [ord::microns_to_dbu [expr {$column_x(u_dn,west) + $sram_width}]]
 set strip_top [ord::microns_to_dbu $south_y]
+set core_bottom [[$block getCoreArea] yMin]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $strip_top} {
+    continue
+  }
+  if {[$box yMin] == $core_bottom} {
+    set strip_blockage [odb::dbBlockage_create $block $strip_west [$box yMin] $strip_east [$box yMax]]
     continue
   }
   set site [$row getSite]
@@ -101,6 +111,20 @@ tapcell -distance $tap_distance_um \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo_um \
   -halo_width_y $macro_halo_um
+
+# The strip's part of the lowest row takes no cells, so its taps go too.
+set strip_taps 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] == $core_bottom && [$box xMin] >= $strip_west && [$box xMax] <= $strip_east} {
+    odb::dbInst_destroy $inst
+    incr strip_taps
+  }
+}
+utl::info FLW 112 "Lowest row kept through the crossing strip, $strip_taps taps removed from it."
 
 # power grid
 source flow/bank/pdn.tcl

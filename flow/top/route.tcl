@@ -3,9 +3,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/common/corners.tcl
 
-# Detailed routing takes most of this stage. Six threads, pinned, so that it
-# runs beside the bank's route.
-set_thread_count 6
+# Detailed routing takes most of this stage. The thread count is pinned
+# (ten by default, beside a four-thread run), since the router repeats
+# exactly only at a fixed count. TOP_ROUTE_THREADS, TOP_ROUTE_ITER and
+# TOP_ROUTE_REPORT_STEP override the defaults for a scratch run.
+proc env_or {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set_thread_count [env_or TOP_ROUTE_THREADS 10]
 
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
@@ -23,8 +28,9 @@ proc report_stage {stage} {
 # detailed route
 # The stage stops after 12 iterations, so that the routed database is
 # written, and what is left stays in the report.
-detailed_route -output_drc $reports_dir/route_drc.rpt -drc_report_iter_step 4 -verbose 1 \
-  -droute_end_iter 12
+detailed_route -output_drc $reports_dir/route_drc.rpt \
+  -drc_report_iter_step [env_or TOP_ROUTE_REPORT_STEP 4] -verbose 1 \
+  -droute_end_iter [env_or TOP_ROUTE_ITER 12]
 utl::info FLW 212 "Detailed route leaves [detailed_route_num_drvs] violations."
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
