@@ -2,6 +2,8 @@
 
 set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# the shared corner procedures (extraction) read the kit from ::kit_dir
+set ::kit_dir $platform_dir
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "$project_dir/views/lwaftr_bank"}]
 set_thread_count 4
 
