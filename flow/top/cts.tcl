@@ -180,6 +180,11 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
 }
 
+# Only nets of the free tree qualify: the SRAMs' clocks are ungated in the
+# RTL, and a net behind a clock gate would stop an SRAM's clock whenever
+# that gate is off. A first version walked through the gates too and hung
+# all six SRAM clocks on gated nets; sign-off's equivalence check and the
+# final netlist's simulations failed on it (run top-signoff).
 set leaves {}
 set pending [list $clock_net]
 while {[llength $pending]} {
@@ -197,8 +202,6 @@ while {[llength $pending]} {
       }
     } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
       lappend leaves $net
-    } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm GCLK] getNet]
     }
   }
 }
