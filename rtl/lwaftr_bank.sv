@@ -241,8 +241,19 @@ module lwaftr_bank
 
 `ifndef SYNTHESIS
   // replica sharing
+  // The checks start once reset has been seen: before it the registers
+  // hold whatever they powered up with, and in a netlist simulation from a
+  // random start the reset register above the bank may read high at the
+  // first edge (top gate-level simulation, run top-signoff).
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(up_look && (table_read || up_write)))
         else $error("lookup and table operation on the upstream replica in one cycle");
       assert (!(dn_look && (table_read || dn_write)))

@@ -263,6 +263,22 @@ Top
      - 0
      - –
      - 331 hold buffers, 620 repair buffers
+   * - ``top-route``, two iterations
+     - detailed route, fill, Vt-swap ECO (5,560 swaps), GDS
+     - -270.0
+     - –
+     - -114.5 at FF
+     - 0
+     - 34,380, 28,495 in the spine
+     - 39,266 cells, 12.54% SLVT
+   * - ``top-signoff``
+     - full ``signoff run``: FAIL (gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical, levels)
+     - -299.8
+     - –
+     - -155.7 at SS, -123.4 at FF
+     - –
+     - 6,692 DRC markers
+     - 361.8 um square, 83.97% with the banks
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions
