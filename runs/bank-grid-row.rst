@@ -56,3 +56,51 @@ repair left more setup margin than before:
    [INFO FLW-0141] global route after repair: worst min slack at SS 26.4 ps.
 
 Run ``bank-grt`` had -20.6 ps setup and +6.8 ps hold after the same repair.
+
+Detailed route, ECO, GDS and views
+----------------------------------
+
+``make bank-route bank-gds bank-abstract`` (six threads, beside the top's
+route) went on from this global route:
+
+.. code-block:: text
+
+   violations by iteration: 9861 4587 4556 3288 2846 2659 2285 2205 2024 1765 1068 837 732
+   [INFO FLW-0142] Detailed route leaves 732 violations.
+   [INFO FLW-0141] extracted: worst max slack at SS -42.8 ps.
+   [INFO FLW-0141] extracted: worst min slack at FF -3.3 ps.
+   [INFO FLW-0151] ECO round 1: 44 failing endpoints, 237 swaps.
+   [INFO FLW-0141] final: worst max slack at SS 1.6 ps.
+   [INFO FLW-0141] final: worst min slack at FF -6.5 ps.
+
+The violations stay in the band, now mostly at x 23 to 41 um, where the
+write data to ``u_dn`` turns into the west channel. The views from this
+bank are the committed ones; its LEF differs from the last only in where
+the supply straps end.
+
+.. image:: images/lwaftr_bank_grid_row.png
+   :width: 480
+
+Sign-off
+--------
+
+``signoff run signoff/lwaftr_bank.toml --record -j 8`` (scratch build):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lwaftr_bank (not signed off): 20 passed; failed: macros, grid,
+   ir; open: routing, drc, lvs, slack, electrical
+   drop/VDD pass 0.295 % (at most 1), 2.06 mV
+   drop/VSS pass 0.25986 % (at most 1), 1.82 mV
+   setup +4.3 ps, hold -6.5 ps at FF (5 of 5,683 endpoints)
+   656 router violations, 48 LVS shorts, 70 DRC markers on 51 of 252 windows
+   16 pins over the slew limit at FF, worst 334 ps
+
+grid, macros and ir failed only because their pending rows no longer had
+anything to cover: the grid is in one piece, every SRAM's supply reaches
+it, and the drop is 0.295% on VDD and 0.260% on VSS against the bank's 1%.
+Those rows are removed; the other rows carry this run's figures. gatesim,
+equiv, rtl, power and the rest passed.
+
+The top's run ``top-signoff`` still holds the bank of run
+``bank-signoff`` in its GDS.
