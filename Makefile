@@ -12,6 +12,7 @@ help:
 	@echo "make bench     signoff design and bench checks of both levels"
 	@echo "make model     Murphi models of the update protocol (outside CI)"
 	@echo "make signoff   every level to GDS, the whole sign-off and the own checks (hours)"
+	@echo "make handoff   views of both levels from the routed results"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -68,5 +69,6 @@ include flow/bank.mk
 include flow/top.mk
 include flow/flat.mk
 include flow/targets.mk
+include flow/handoff.mk
 
 .PHONY: help lint bench signoff ci ci-top-function ci-bank-function ci-flow
