@@ -12,7 +12,7 @@ help:
 	@echo "make bench     signoff design and bench checks of both levels"
 	@echo "make model     Murphi models of the update protocol (outside CI)"
 	@echo "make signoff   every level to GDS, the whole sign-off and the own checks (hours)"
-	@echo "make handoff   views of both levels from the routed results"
+	@echo "make handoff   views of both levels from the routed results, each read back"
 
 $(BUILD):
 	mkdir -p $(BUILD)
