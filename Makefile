@@ -13,6 +13,7 @@ help:
 	@echo "make model     Murphi models of the update protocol (outside CI)"
 	@echo "make signoff   every level to GDS, the whole sign-off and the own checks (hours)"
 	@echo "make handoff   views of both levels from the routed results, each read back"
+	@echo "make port-budgets HANDOFF_RUN='runs ...'   port-budget reports in reports/"
 
 $(BUILD):
 	mkdir -p $(BUILD)

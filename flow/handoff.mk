@@ -20,7 +20,7 @@ HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_LAYOUT
 HANDOFF_MODEL_SDC_lwaftr_bank := flow/bank/abstract.sdc
 HANDOFF_MODEL_SDC_lwaftr_top := flow/handoff/lwaftr_top_model.sdc
 
-HANDOFF_SOURCES := flow/handoff.mk $(wildcard flow/handoff/*.tcl flow/handoff/*.sdc) \
+HANDOFF_SOURCES := flow/handoff.mk $(filter-out flow/handoff/report.tcl,$(wildcard flow/handoff/*.tcl flow/handoff/*.sdc)) \
   $(HANDOFF_MODEL_SDC_lwaftr_bank) $(wildcard constraints/*.sdc)
 
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR)
@@ -36,7 +36,7 @@ define handoff_run
 	  echo "handoff: $(notdir $(1)) failed, log in $(1)"; exit 1; }
 endef
 
-.PHONY: handoff handoff-force handoff-views handoff-bad
+.PHONY: handoff handoff-force handoff-views handoff-bad port-budgets
 handoff-force:
 
 # views, read-back and the model check
@@ -147,6 +147,24 @@ $(HANDOFF_DIR)/compare/model_%/ports.txt: $(HANDOFF_DIR)/lwaftr_top/lwaftr_top_%
 $(HANDOFF_COMPARE): $(HANDOFF_DIR)/compare/flat_SS/ports.txt $(HANDOFF_DIR)/compare/flat_FF/ports.txt \
     $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/compare/model_%/ports.txt)
 	$(HANDOFF_ENV) tclsh flow/handoff/report.tcl compare
+
+# Port-budget reports, committed under reports/ with the name of the run
+# whose layouts they read (HANDOFF_RUN)
+HANDOFF_RUN ?=
+HANDOFF_REPORTS := reports
+HANDOFF_FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+port-budgets:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "port-budgets: name the run of the layouts, as in HANDOFF_RUN='runs top-signoff and bank-signoff'"; exit 1; }
+	$(MAKE) --no-print-directory -j2 handoff-views $(HANDOFF_FLAT_SESSIONS:%=$(HANDOFF_DIR)/flat/%/budgets.txt)
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(HANDOFF_ENV) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_REPORTS=$(HANDOFF_REPORTS) tclsh flow/handoff/report.tcl budgets
+
+$(HANDOFF_DIR)/flat/%/budgets.txt: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_MODES:%=$(HANDOFF_DIR)/lwaftr_top/lwaftr_top_%.sdc)
+	$(call handoff_run,$(HANDOFF_DIR)/logs/flat_$*.log,\
+	  $(HANDOFF_ENV) HANDOFF_STEP=budgets HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
+	  HANDOFF_CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_STA) flow/handoff/flat.tcl)
+	test -s $@
 
 # Each read-back check fails on a damaged copy of a bank view with the error
 # that the damage should give. The other views of a case are links to the

@@ -27,6 +27,20 @@ proc read_section {file keys} {
   return $lines
 }
 
+# The row of a section whose words after the first are the given key
+proc find_row {rows key} {
+  set found {}
+  foreach row $rows {
+    if {[lrange $row 1 [llength $key]] eq $key} {
+      lappend found $row
+    }
+  }
+  if {[llength $found] != 1} {
+    error "handoff: [llength $found] rows for [join $key { }]"
+  }
+  return [lindex $found 0]
+}
+
 proc slack_text {value} {
   if {$value eq "none"} {
     return "-"
@@ -110,11 +124,8 @@ switch -- $step {
       lappend lines "$mode mode, $corner" \
         [format "  %-22s %7s %10s %10s %10s %10s" group budget "top su" "top ho" "flat su" "flat ho"]
       foreach {group direction names budget} $port_groups(lwaftr_top) {
-        set row [lsearch -inline -index 1 $alone $group]
-        set flat_row [lsearch -inline -exact -index 1 [lsearch -all -inline -index 0 $flat top] $group]
-        if {$row eq "" || $flat_row eq ""} {
-          error "handoff: no row for $group in the $mode $corner sections"
-        }
+        set row [find_row [lsearch -all -inline -index 0 $alone group] [list $group $direction]]
+        set flat_row [find_row [lsearch -all -inline -index 0 $flat top] [list $group $direction]]
         lappend lines [format "  %-22s %7s %10s %10s %10s %10s" "$group $direction" [budget_text $budget $mode] \
           [slack_text [lindex $row 3]] [slack_text [lindex $row 4]] \
           [slack_text [lindex $flat_row 3]] [slack_text [lindex $flat_row 4]]]
@@ -136,21 +147,10 @@ switch -- $step {
       lappend lines "$mode mode, $corner" [format "  %-12s %6s %15s %15s %15s %15s %15s" \
         crossing budget "bank alone" {*}$banks]
       foreach {group direction names budget} $port_groups(lwaftr_bank) {
-        set row [lsearch -inline -index 1 $alone $group]
-        if {$row eq ""} {
-          error "handoff: no row for $group in the bank's $mode $corner section"
-        }
+        set row [find_row [lsearch -all -inline -index 0 $alone group] [list $group $direction]]
         set cells [list "[slack_text [lindex $row 3]]/[slack_text [lindex $row 4]]"]
         foreach bank $banks {
-          set flat_row ""
-          foreach candidate [lsearch -all -inline -index 0 $flat bank] {
-            if {[lindex $candidate 1] eq $bank && [lindex $candidate 2] eq $group} {
-              set flat_row $candidate
-            }
-          }
-          if {$flat_row eq ""} {
-            error "handoff: no row for $bank $group in the flat $mode $corner section"
-          }
+          set flat_row [find_row [lsearch -all -inline -index 0 $flat bank] [list $bank $group $direction]]
           lappend cells "[slack_text [lindex $flat_row 4]]/[slack_text [lindex $flat_row 5]]"
         }
         lappend lines [format "  %-12s %6s %15s %15s %15s %15s %15s" "$group $direction" \
@@ -179,6 +179,16 @@ switch -- $step {
       lappend lines ""
     }
     write_report $report_dir/crossing_paths.rpt [lrange $lines 0 end-1]
+
+    # The model check of make handoff, on the same layouts
+    set compare $handoff_dir/compare/liberty_vs_flat.rpt
+    if {![file isfile $compare]} {
+      error "handoff: $compare is missing"
+    }
+    set stream [open $compare]
+    set lines [split [string trimright [read $stream]] \n]
+    close $stream
+    write_report $report_dir/lwaftr_top_liberty_vs_flat.rpt [linsert $lines 1 "Copied by make port-budgets, from $run."]
   }
 
   default {
