@@ -10,9 +10,8 @@ ports, and takes its supply from the chip's bump array through its own M8
 and M9 straps. The outline and the pin positions below are those of the
 placed top of run ``top-place-bank-views``. The floorplan script derives
 them from the bank's abstract, so they can still move with the bank. No run
-has reached routing yet, so every power and timing figure is an estimate,
-and the views are not built yet. The top floorplan document gives the
-derivation.
+has signed off yet, so every power and timing figure is an estimate. The
+top floorplan document gives the derivation.
 
 What the slice needs from the chip
 ----------------------------------
@@ -161,51 +160,191 @@ encapsulation stage must take one answer per cycle in each direction.
 Hand-off views
 --------------
 
-The views below are built by the Makefile for each level from a clean
-checkout, from the routed database of that level. The bank's views are
-used inside the slice only, and the top's are the ones that the chip
-reads. No level is routed yet, and the Makefile has no hand-off target
-yet. For the top's own early runs, the flow already writes the bank's
-abstract LEF and its Liberty at SS, TT and FF from the placed bank, with
-estimated parasitics. Those are working views and are not handed off.
+``make handoff`` writes the views of both levels into
+``build/handoff/lwaftr_bank/`` and ``build/handoff/lwaftr_top/``. It reads
+only the routed results that ``make signoff`` leaves for each level
+(``final.odb``, ``final.def``, ``final.spef`` and ``final.gds`` in
+``build/bank/`` and ``build/top/``) and never rebuilds a layout, so a
+missing result stops it with the names of the missing files. The top's
+views are the ones that the chip reads. The bank's views are used inside
+the slice and for flat timing. None of these files is committed. The bank
+views in ``views/lwaftr_bank/`` are a separate, committed copy that the
+top's own flow reads.
+
+Each file is named after its level (``lwaftr_top.lef``,
+``lwaftr_top_SS.lib`` and so on) and is read back once by the tool that
+will consume it, as part of the same target.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 32 28
 
    * - view
-     - ``lwaftr_bank``
-     - ``lwaftr_top``
-     - status
+     - files
+     - how it is made
+     - read back by
    * - GDS
-     - routed bank
-     - slice with the four banks merged
-     - planned
+     - ``LEVEL.gds``
+     - copied from the routed result. The top's GDS contains the banks'
+       layout. The SRAM cells are empty, as the kit ships them.
+     - not read back here. Sign-off's DRC and LVS read it.
+   * - DEF
+     - ``LEVEL.def``
+     - copied from the routed result
+     - OpenROAD, with the kit's LEF, the SRAMs' LEF and, at the top, the
+       bank's hand-off LEF. The die must equal the abstract's size, its
+       pins must be the abstract's pins, and every instance must be placed.
    * - LEF abstract
-     - pins on the south edge, M5 straps as supply pins
-     - pins as above, M8 and M9 straps
-     - planned
-   * - Liberty, SS and FF
-     - timing model of the routed bank
-     - timing model of the routed slice
-     - planned
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``. Every occupied layer is
+       blocked over the whole outline. The bank has its signal pins on M5
+       along the south edge and its M5 straps as ``VDD`` and ``VSS``. The
+       top has its supply pins on its M9 straps.
+     - OpenROAD, with the DEF and with both netlists
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model``, one OpenROAD session a corner with only that
+       corner's libraries loaded, on the routed database with its SPEF and
+       propagated clocks. The top reads each bank by the bank's model of the
+       same corner.
+     - OpenSTA. The bank's models at every corner through the top's netlist,
+       and the top's models in a wrapper netlist (see below).
    * - netlist
-     - final Verilog netlist with scan
-     - final Verilog netlist, banks as instances
-     - planned
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - ``write_verilog``. ``LEVEL.v`` has no supply pins and leaves out the
+       taps, decaps and fillers. ``LEVEL_pg.v`` has every cell with its
+       supply pins, for LVS. The top's netlists hold the banks as
+       ``lwaftr_bank`` instances.
+     - OpenROAD, linked against the LEF views. Its ports must be the
+       abstract's pins, and in ``LEVEL_pg.v`` every supply pin must be
+       connected.
    * - SPEF
-     - one per corner
-     - one per corner, the top only
-     - planned
+     - ``LEVEL.spef``
+     - copied from the routed result's extraction. The kit has one OpenRCX
+       rule set, so one file serves SS, TT and FF. The top's SPEF covers
+       the top's own nets, and each bank instance takes the bank's SPEF.
+     - OpenSTA, with the netlist at every mode and corner. Every driver
+       with a load must be annotated.
    * - SDC
-     - function and shift modes
-     - function and shift modes
-     - written, not yet used by a run
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the level's own constraints have been read on
+       its netlist with its SPEF and propagated clocks
+     - OpenSTA, with the netlist and SPEF at every mode and corner.
+       ``check_setup`` must be clean.
 
-Flat timing of the slice needs the top's netlist and SPEF with the bank's
-netlist and SPEF read for each of ``u_bank0`` to ``u_bank3``. The Liberty
-views are written one corner per session and from an SDC without a
-driving cell on the clock, so that the chip's hold checks see the fast
-corner's clock-to-output.
+The hand-off SDC is the level's constraints written out whole. It sources
+no other file, sets its units, and gives every port delay against the
+clock pin of one register (``-reference_pin``). That register is the one
+nearest the mean clock arrival at SS and FF, which is how the budgets are
+measured at sign-off. The chip applies the top's SDC to the top's netlist,
+with the banks either as their models or as their own netlists and SPEF.
+The SDC can't be applied to the top's Liberty model, which has no such
+register.
+
+The Liberty models are written from an SDC that has no driving cell on any
+port, because ``write_timing_model`` would add the clock driver's delay to
+every arc. The bank uses the constraints of its committed views
+(``flow/bank/abstract.sdc``) and the top uses
+``flow/handoff/lwaftr_top_model.sdc``. The scan enable is left free in both,
+so a model holds the arcs of both modes. The models carry no derates or
+port delays, because ``write_timing_model`` sets those aside. The supply
+pins are listed as inputs without arcs.
+
+``make handoff-bad`` shows that each read-back check fails on a damaged
+bank view: a missing routed result, a LEF without one pin, a SPEF without
+one net, an SDC without one output delay, and a netlist with one supply pin
+open.
+
+Model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also times the top's ports twice at SS and FF: once on the
+flat netlists of the slice with their SPEF, and once on the top's Liberty
+model in a wrapper netlist. Both sessions use the same constraints. Every
+port is timed from or to the ideal clock edge, with no external delay,
+driver, load, uncertainty or derate, so any difference comes from the model
+alone. The result is ``build/handoff/compare/liberty_vs_flat.rpt``, and a
+copy is committed as ``reports/lwaftr_top_liberty_vs_flat.rpt``.
+
+On the layouts of runs ``top-signoff`` and ``bank-signoff``, the model's
+input setup and hold checks and its output delays for setup match flat
+timing within 0.1 ps. At the outputs, the model's hold slack is 26.9 to
+32.3 ps better than flat at SS and 17.3 to 20.6 ps better at FF. This is
+because ``write_timing_model`` gives each output one clock-to-output
+delay, the latest one, and a hold check uses it too. The chip must
+therefore keep 33 ps of hold margin at the slice's outputs when it times
+them with the model, or time them flat.
+
+.. list-table:: Hold slack at the outputs, FF, runs ``top-signoff`` and ``bank-signoff`` (ps)
+   :header-rows: 1
+
+   * - outputs
+     - flat
+     - model
+     - model optimistic by
+   * - ``us_req_ready``, ``ds_req_ready``
+     - 717.8
+     - 737.8
+     - 20.0
+   * - ``us_vdt_*``, ``ds_res_*``
+     - 595.6
+     - 614.5
+     - 18.9
+   * - ``cfg_in_ready``, ``cfg_out_*``
+     - 576.5
+     - 593.8
+     - 17.3
+   * - ``scan_out[15:0]``
+     - 601.2
+     - 621.8
+     - 20.6
+
+Port budgets
+------------
+
+``make port-budgets HANDOFF_RUN='...'`` writes four short reports into
+``reports/``, each naming its generator and the run whose layouts it read.
+It uses the hand-off views, so it builds them first if needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - report
+     - contents
+   * - ``lwaftr_top_port_budgets.rpt``
+     - each port group of the top with its budget, and the setup and hold
+       slack reached in each mode at SS and FF. Each slack is given twice,
+       with the banks as their models and in flat timing.
+   * - ``lwaftr_bank_port_budgets.rpt``
+     - each port group of the bank with its budget, the slack of the bank
+       alone against its own constraints, and the slack in flat timing
+       through the pins of each of ``u_bank0`` to ``u_bank3``, in each mode
+       at SS and FF
+   * - ``crossing_paths.rpt``
+     - the worst setup and hold path into and out of each bank instance in
+       flat timing, in each mode at SS and FF. The full paths stay in
+       ``build/handoff/flat/``.
+   * - ``lwaftr_top_liberty_vs_flat.rpt``
+     - the model check above
+
+The flat sessions read the hand-off netlists and SPEF of both levels, and
+the top's hand-off SDC of the mode. The bank's SRAMs get the same 10%
+derate as in the bank's own constraints. The bank's budgets are the time
+outside the bank (600 ps for every input, 550 ps for the results, 40% of
+the period for scan). So a negative flat slack at an instance, where the
+bank alone passes, is time that the top's side of the crossing has
+overspent.
+
+The committed reports come from the layouts of runs ``top-signoff`` and
+``bank-signoff``, which are older than the current flow. They show, in the
+functional mode at SS, the write port from ``u_ingress`` into ``u_bank0``
+and ``u_bank2`` at -479.8 and -478.8 ps, the lookup keys into ``u_bank1``
+and ``u_bank3`` at -260.1 and -260.8 ps, the results of ``u_bank1`` and ``u_bank2`` at
+-58.3 and -112.0 ps, and ``ds_req_ready`` at -299.3 ps. At FF, hold fails on
+the results of all four banks (-39.4 to -69.9 ps), while the bank alone
+passes with 55.3 ps. The reports must be written again from the final
+signed-off run, and until then these figures are not the slice's.
 
 After power-up
 --------------
