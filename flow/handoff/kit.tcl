@@ -106,7 +106,10 @@ proc check_annotation {spef} {
       error "handoff: unannotated driver $name is not found"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net in {"" NULL}} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                 [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
       lappend loaded $name
     }
   }
