@@ -15,7 +15,11 @@ foreach cell $::env(DONT_USE_CELLS) {
 }
 
 # Generic synthesis
-synth -flatten -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) \
+# State machines keep their RTL encoding. Yosys otherwise recodes the
+# engine's command states and the search phases to one-hot under the RTL's
+# register names, and the sign-off comparison with the RTL then pairs the
+# wrong bits and cannot prove the registers that those states enable.
+synth -flatten -nofsm -nordff -top $::env(DESIGN_NAME) {*}$::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
