@@ -50,11 +50,14 @@ built = "build/bank/lwaftr_bank_TT.lib"
 committed = "views/lwaftr_bank/lwaftr_bank_FF.lib"
 built = "build/bank/lwaftr_bank_FF.lib"
 
+# Each top chain reaches a bank's even chain through the top's own flops, not
+# straight from scan_in as in the RTL. The banks ignore scan_in while scan_en
+# is low, so those 16 pins are held at 0 in the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in[0]" = 0, "u_bank*/scan_in[2]" = 0, "u_bank*/scan_in[4]" = 0, "u_bank*/scan_in[6]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are scan-replaced at the floorplan and the top's flops are stitched into the chains after global placement"
+reason = "flops are scan-replaced at the floorplan and the top's flops are stitched into the chains after global placement, ahead of the banks' even chains"
 
 # The chip's bumps. Each rail has its own 50 um lattice, the two lattices
 # offset by 25 um in both axes. A bump is a 16 um pad, fed at three points on
