@@ -6,7 +6,8 @@ by working concrete cases through it. Each finding below has the case that
 failed, its severity, the fix that is now in the specification and the
 interface document, and the test or run that covers it. Findings DR-1 to
 DR-12 come from the first review and R2-1 to R2-4 from a second review of
-the fixed plan.
+the fixed plan. R3-1 comes from the review of the read-half change, which
+is described at the end, and its fix is a check in the RTL.
 
 The last column names the testbench run (``+test=NAME``, described in the
 verification plan), the message model of the update protocol models (run
@@ -174,17 +175,35 @@ planned does not exist yet.
      - The ready flops take ``rst_n``, its registered copy and the
        clear-done flag, so they stay low until the clear has ended.
      - ``reset``
+   * - R3-1
+     - No case fails with the design as it is. The merge undoes
+       ``wr_swap`` with the T0 hold register, not with the operation in
+       flight, so the halves of a READ come out right only while table
+       operations start at least 11 cycles apart. The pacer gives 32, but
+       nothing would show a later change of the pacing that breaks this.
+     - minor
+     - An assertion in the merge, outside synthesis, requires the held
+       swap to stay unchanged from a READ's T0 to its T6.
+     - ``make owncheck-pacing``, which fires the assertion with two READs
+       10 cycles apart and passes at 11 and 32, and every bench run, in
+       which it stays silent
 
 Changes after the review
 ------------------------
 
-One change has been made since the review. The bank's first placed trials
-found about 146 result bits crossing between the two replicas in the
-south band, because the first interface draft carried the key half of a
-table read on the upstream bus and the interface ID half on the
+One change has been made since the reviews of the plan. The bank's first
+placed trials found about 146 result bits crossing between the two replicas
+in the south band, because the first interface draft carried the key half
+of a table read on the upstream bus and the interface ID half on the
 downstream bus, whichever replica gave them. Each replica now answers on
 its own bus, as the plan words it, and the top's merge picks the halves by
 the held ``wr_swap``. The ``ecc`` run covers the swapped re-reads of the
-settle, and run ``bank-band-pins`` the placement that followed. This
-change has not yet had a review by reviewers outside the design, so it is
-listed here as open.
+settle, and run ``bank-band-pins`` the placement that followed.
+
+The change was then reviewed on its own, cycle by cycle through the RTL,
+against the statement of work and the specification. The cases were plain
+and swapped reads, one or both halves uncorrectable, back-to-back reads, a
+read beside lookups in both directions, reads to different banks, ``err``
+on each bus, a one-cycle reset and a commit or settle in the middle of a
+read, scan, and the six-cycle access. None of them failed, and the one
+finding is R3-1 above.

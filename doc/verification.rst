@@ -260,6 +260,12 @@ the update protocol models, are covered as follows.
      - cuckoo
      - A key deleted in the batch keeps its slot, so an add into the full
        cluster answers table full until the commit and succeeds after it.
+   * - R3-1
+     - all
+     - The merge's assertion on the held read swap stays silent in every
+       run. The engine waits for a READ's answer before its next
+       operation, so no run can reach it, and its failing case is the
+       pacing test below.
 
 Figures
 -------
@@ -314,6 +320,32 @@ After the clear it sends a rule, a prefix, a binding, a commit, a read and
 a status read under full request traffic, over 8,000 cycles, and prints
 ``XCHECK PASS``. It failed as it should on a copy of the RTL without the
 reset of ``cfg_out_valid``. It runs outside CI.
+
+Held read swap
+--------------
+
+The merge undoes a READ's swap with ``wr_swap`` from the ingress's T0 hold
+register, which the next table operation reloads. An assertion in
+``lwaftr_merge``, outside synthesis, checks at each READ's T6 that the swap
+has not changed since the READ's T0. The engine requests its next
+operation only after a READ has answered, so no bench run can reach the
+assertion through the pacing alone.
+
+``make owncheck-pacing`` therefore builds a small Verilator bench
+(``tests/pacing``) of the ingress and the merge alone, which stands in for
+the engine and starts two READs with opposite swaps ``+gap=N`` cycles
+apart. Each READ answers 11 cycles after its start. With the pacer's 32
+cycles and with 11, the shortest safe spacing, both READs answer and no
+error is printed. With 10 the second start reloads the swap in the first
+READ's T6, and the run stops on the assertion::
+
+   %Error: lwaftr_merge.sv:203: Assertion failed in lwaftr_pacing_tb.u_merge:
+   held read swap changed between T0 and T6 of a READ
+
+The target requires both clean runs and this failure. It runs outside CI,
+with the other checks on bad inputs. Run ``logic-read-swap`` records these
+results and a trial of the whole bench with the engine's spacing cut to 8
+cycles, in which the assertion stayed silent.
 
 Scan shift simulation
 ---------------------
@@ -557,6 +589,11 @@ fails the check.
      - none yet
      - summary with no session sections
      - exit 1: the section of the func SS session is missing or empty
+   * - held read swap assertion in ``lwaftr_merge``
+     - two READs with opposite swaps 32 and 11 cycles apart, both answered,
+       no error
+     - the same READs 10 cycles apart
+     - exit 1: the assertion fails at the first READ's T6
 
 Flat timing has not passed on any input yet, because it needs the final
 netlists and parasitics of both levels. The four-state check's bad input is

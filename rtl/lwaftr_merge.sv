@@ -181,4 +181,28 @@ module lwaftr_merge
   assign rd_iid_half = rd_swap ? us_t6_data : ds_t6_data;
   assign rd_iid_err = rd_swap ? us_t6_err : ds_t6_err;
 
+`ifndef SYNTHESIS
+  // held read swap
+  // rd_swap is the T0 hold register, so it is right for a READ only if no
+  // later operation reloads it before the READ's T6. Operations are paced
+  // 32 cycles apart, and fewer than 11 could break this. At T6 we look back
+  // over the six cycles from T0, once a reset has been seen.
+  logic reset_seen = 1'b0;
+  logic [5:0] swap_history;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    swap_history <= {swap_history[4:0], rd_swap};
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n && reset_seen && rd_valid) begin
+      assert (swap_history == {6{rd_swap}})
+        else $error("held read swap changed between T0 and T6 of a READ");
+    end
+  end
+`endif
+
 endmodule

@@ -1,4 +1,4 @@
-# Own checks on a real layout and on damaged copies of it
+# Own checks on real inputs and on damaged copies of them
 
 # Each check must pass on the real input and fail on every damaged copy with
 # the error that the damage should give, so that a check failing for some
@@ -12,7 +12,7 @@ OWNCHECK_DAMAGE = OWNCHECK_OUT=$(OWNCHECK_OUT) OWNCHECK_BANK_ODB=$(OWNCHECK_BANK
   openroad -no_init -no_splash -threads 1 -exit tests/owncheck/damage.tcl
 OWNCHECK_CASES = good si_shared si_swap clock_open access_bypass slvt ir_good ir_over ir_rail
 
-owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat
+owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat owncheck-pacing
 	@echo "owncheck: every check passed on its real input and failed on each damaged one"
 
 owncheck-inputs:
@@ -78,4 +78,24 @@ owncheck-flat: owncheck-inputs
 	  sta -no_init -threads 1 -exit scripts/flat_timing.tcl > $(OWNCHECK_OUT)/flat_summary.log 2>&1
 	grep -H 'section of the func SS session .* is missing or empty' $(OWNCHECK_OUT)/flat_summary.log
 
+# Held read swap in the merge. The bench stands in for the engine and starts
+# two READs with opposite swaps. The engine's 32 cycles and the shortest safe
+# spacing of 11 must pass, and 10 must fire the merge's assertion.
+PACING_OUT = $(OWNCHECK_OUT)/pacing
+PACING_FILES = rtl/lwaftr_pkg.sv rtl/lwaftr_h3_pkg.sv rtl/lwaftr_hash.sv rtl/lwaftr_ingress.sv \
+  rtl/lwaftr_merge.sv tests/pacing/lwaftr_pacing_tb.sv
+
+owncheck-pacing:
+	mkdir -p $(PACING_OUT)
+	verilator --binary --timing -Wno-fatal --top-module lwaftr_pacing_tb -Irtl -Mdir $(PACING_OUT)/obj \
+	  -o lwaftr_pacing_tb $(PACING_FILES) > $(PACING_OUT)/build.log 2>&1
+	for gap in 32 11; do \
+	  $(PACING_OUT)/obj/lwaftr_pacing_tb +gap=$$gap > $(PACING_OUT)/gap$$gap.log 2>&1 || exit 1; \
+	  ! grep -H 'Error' $(PACING_OUT)/gap$$gap.log || exit 1; \
+	  grep -H '^PACING DONE' $(PACING_OUT)/gap$$gap.log || exit 1; \
+	done
+	! $(PACING_OUT)/obj/lwaftr_pacing_tb +gap=10 > $(PACING_OUT)/gap10.log 2>&1
+	grep -H 'held read swap changed between T0 and T6 of a READ' $(PACING_OUT)/gap10.log
+
 .PHONY: owncheck-bad owncheck-inputs owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat
+.PHONY: owncheck-pacing
