@@ -409,9 +409,11 @@ by the shift simulation above, not by the bench.
 Coverage
 --------
 
-``signoff run signoff/lwaftr_top.toml --only coverage`` at commit f7cd672,
-over the nine runs, reaches 99.5% of the RTL's lines (1,031 of 1,036) and
-99.6% of its branches (460 of 462), against 90% for each at RTL freeze.
+``signoff run signoff/lwaftr_top.toml --only coverage`` at commit 6877651,
+over the nine runs, reaches 99.5% of the RTL's lines (1,041 of 1,046) and
+99.6% of its branches (465 of 467), against 90% for each at RTL freeze.
+The merge's assertion block added ten lines and five branches since commit
+f7cd672, and all of them are reached.
 Ten points in constant functions, or in code that constants switch off,
 are not counted. Two points are not reached.
 
@@ -439,6 +441,9 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic. The bench must catch 26 and 14 of them, and every run must
 pass with no mutant on. The figures below are from ``signoff run
 signoff/lwaftr_top.toml --only mutants -j 4`` with the nine runs above.
+A run at commit 6877651 (``-j 3``) also caught 28 of 30 and 19 of 20, with
+the same three survivors, and there four of the control mutants were proved
+equivalent and one was set aside by rule as changing only a RAM's idle pins.
 
 .. list-table::
    :header-rows: 1
