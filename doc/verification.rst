@@ -443,7 +443,8 @@ pass with no mutant on. The figures below are from ``signoff run
 signoff/lwaftr_top.toml --only mutants -j 4`` with the nine runs above.
 A run at commit 6877651 (``-j 3``) also caught 28 of 30 and 19 of 20, with
 the same three survivors, and there four of the control mutants were proved
-equivalent and one was set aside by rule as changing only a RAM's idle pins.
+equivalent and one was set aside by the rule for changes seen only at a
+RAM's pins or in scan mode.
 
 .. list-table::
    :header-rows: 1
