@@ -15,6 +15,9 @@ We placed the synthesis of run ``logic-synth-rtl`` with
 stitched 463 to 465 top flops into each chain, and compared that database
 with ``signoff run ... --only equiv -j 3`` under three forms of
 ``[[inserted]]``. The first two were scratch copies of the configuration.
+The placement has 28,216 cells (7,429 flops) and setup WNS +64.3 ps at SS,
+-65.3 ps (TNS -2,577.6 ps) after its global route with 210 overflows, from
+``place_summary.rpt`` and the route log.
 
 .. list-table::
    :header-rows: 1
