@@ -10,14 +10,16 @@ the layout each pin is driven by the last top flop of its chain. The bank
 ignores ``scan_in`` while ``scan_en`` is low, so the difference does not
 matter in functional mode, but the checks compare macro inputs as they are.
 
-We placed the synthesis of run ``logic-synth-rtl`` with
-``flow/top/floorplan.tcl`` and ``flow/top/place.tcl`` (three threads), which
-stitched 463 to 465 top flops into each chain, and compared that database
-with ``signoff run ... --only equiv -j 3`` under three forms of
-``[[inserted]]``. The first two were scratch copies of the configuration.
-The placement has 28,216 cells (7,429 flops) and setup WNS +64.3 ps at SS,
--65.3 ps (TNS -2,577.6 ps) after its global route with 210 overflows, from
-``place_summary.rpt`` and the route log.
+We placed a trial synthesis (``-nofsm`` alone) with
+``flow/top/floorplan.tcl`` and ``flow/top/place.tcl`` on three threads, and
+compared that database with ``signoff run ... --only equiv -j 3`` under
+three forms of ``[[inserted]]``, each in a scratch copy of the
+configuration. The chains are stitched the same way in every synthesis.
+The committed entry was then run on the placement of the final synthesis
+of run ``logic-synth-rtl``, which stitched 463 to 465 top flops into each
+chain. That placement has 28,216 cells (7,429 flops) and setup WNS
++64.3 ps at SS, -65.3 ps (TNS -2,577.6 ps) after its global route with 210
+overflows, from ``place_summary.rpt`` and the route log.
 
 .. list-table::
    :header-rows: 1
