@@ -57,6 +57,15 @@ pending rows of run ``top-signoff``, under which nothing fails on this
 database.
 
 The held pins also apply to gate-level simulation, where the banks then
-see 0 on them. That was not run here. The routed layout has not been
-rebuilt, so the six SRAM clocks that its clock tree hung on gated nets
-still stand in its equivalence.
+see 0 on them. ``signoff run signoff/lwaftr_top.toml --only gatesim -j 3``
+on the same synthesis and placement passes every run on both netlists,
+from three random starts and from all ones::
+
+   FAIL  gatesim      18 of 20 items passed, 611 s
+           fail pending/synth/*: nothing fails under the pending row lwaftr_top:gatesim:synth/*: remove the row
+           fail pending/final/*: nothing fails under the pending row lwaftr_top:gatesim:final/*: remove the row
+
+The placed database has no clock tree yet, so this says nothing about the
+SRAM clocks. The routed layout has not been rebuilt, so the six SRAM
+clocks that its clock tree hung on gated nets still stand in its
+equivalence and its gate-level simulation.
