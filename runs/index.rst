@@ -279,6 +279,38 @@ Top
      - –
      - 6,692 DRC markers
      - 361.8 um square, 83.97% with the banks
+   * - ``logic-synth-rtl``, ``synth -nofsm -nordff``
+     - synthesis, rtl check on the netlist
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 7,429 flops, 63,837.8 um2 with macros
+   * - ``logic-bank-scan``, synthesis of ``logic-synth-rtl``
+     - placement and global route, 10 rounds; equiv, rtl, gatesim
+     - +64.3 (-65.3 after global route)
+     - 0 (-2,577.6)
+     - –
+     - 210
+     - –
+     - 28,216 cells
+   * - ``logic-read-swap``
+     - own test of the merge assertion
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - ``handoff-views``
+     - hand-off views and port budgets on the layouts of ``top-signoff`` and ``bank-signoff``
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions
