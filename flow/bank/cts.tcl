@@ -53,15 +53,18 @@ foreach inst [$block getInsts] {
 }
 
 # channel trunks
-# Left alone, the builder's upper branches join sinks in both channels, and
-# their nets cross the middle SRAM columns, where no horizontal track is
-# free below M5. Global routing then overflowed on them. Each channel gets a
-# trunk buffer in the band below it instead, which takes every sink west or
-# east of the die's centre line, so every net below the root stays in one
-# channel. The builder buffers the root net to the two trunks again.
+# The clock pin lies below the crossing strip, which has no rows, so the pin
+# net is the root: it goes straight to one trunk buffer at the foot of each
+# channel. A trunk drives its half's clock gates, one buffer for its half's
+# ungated flops and a buffer beside each of its SRAMs' clock pins, so every
+# branch has one cell below the trunk and then a subtree of the builder.
+# The builder gets only those subtrees. Left with the whole tree, it put two
+# levels above the trunks and up to four delay buffers on each path to
+# balance the branches, 411 ps of insertion at SS (run bank-grid-row).
 set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set middle [ord::microns_to_dbu [expr {$die_width / 2}]]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set trunk_y [expr {$south_band_um / 2}]
 set trunk_x(west) [expr {$sram_width + $channel_um / 2}]
 set trunk_x(east) [expr {$die_width - $sram_width - $channel_um / 2}]
@@ -74,23 +77,77 @@ foreach side {west east} {
   $trunk($side) setLocation [ord::microns_to_dbu $trunk_x($side)] [ord::microns_to_dbu $trunk_y]
   $trunk($side) setPlacementStatus PLACED
 }
-set middle [ord::microns_to_dbu [expr {$die_width / 2}]]
+
+proc clock_side {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [expr {$x < $::middle ? "west" : "east"}]
+}
+
+# ungated flops
+set free_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach side {west east} {
+  set free($side) [odb::dbInst_create $block $free_master clock_free_$side]
+  set free_net($side) [odb::dbNet_create $block clock_free_${side}_net]
+  $free_net($side) setSigType CLOCK
+  [$free($side) findITerm A] connect $trunk_net($side)
+  [$free($side) findITerm Y] connect $free_net($side)
+  set free_x($side) 0
+  set free_y($side) 0
+}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $trunk(west) || $inst eq $trunk(east)} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set side [expr {$x < $middle ? "west" : "east"}]
+  set side [clock_side $iterm]
   $iterm disconnect
-  $iterm connect $trunk_net($side)
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $trunk_net($side)
+  } else {
+    $iterm connect $free_net($side)
+    lassign [$iterm getAvgXY] found x y
+    set free_x($side) [expr {$free_x($side) + $x}]
+    set free_y($side) [expr {$free_y($side) + $y}]
+  }
 }
 foreach side {west east} {
-  utl::info FLW 136 "Clock trunk $side: [expr {[llength [$trunk_net($side) getITerms]] - 1}] sinks."
+  set count [expr {[llength [$free_net($side) getITerms]] - 1}]
+  $free($side) setLocation [expr {$free_x($side) / $count}] [expr {$free_y($side) / $count}]
+  $free($side) setPlacementStatus PLACED
+  utl::info FLW 136 "Clock trunk $side: [expr {[llength [$trunk_net($side) getITerms]] - 1}] gates and buffers, $count ungated flops."
+}
+
+# SRAM clock buffers
+# Each SRAM gets a buffer beside its clock pin on its half's trunk, which
+# stands in for a clock gate's delay. The tree builder would otherwise put
+# the SRAMs on a macro tree of their own, clocked well before their flops.
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set sram [$pin getInst]
+  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net([clock_side $pin])
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
 }
 detailed_placement
 
-# tree
+# subtrees
+set subtree_nets {}
+foreach side {west east} {
+  lappend subtree_nets $free_net($side)
+  foreach iterm [$trunk_net($side) getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend subtree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 estimate_parasitics -placement
@@ -98,74 +155,113 @@ repair_clock_inverters
 
 # The builder's dummy loads stop it with CTS-0118, since it finds no layout
 # for the inverter that it picks, so they are left out.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -dont_use_dummy_load
+clock_tree_synthesis -clk_nets [lmap net $subtree_nets {$net getName}] \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
 
-# SRAM clock buffers
-# Nearly every flop sits behind a clock gate, so the ungated tree ends at the
-# gates' clock pins. Each SRAM gets its own buffer beside its clock pin, fed
-# from the last ungated net whose driver is closest to that pin. The buffer
-# stands in for the gate's delay, which keeps the SRAM near its flops. Picking
-# by the nearest sink instead once took a net that crossed an SRAM column, and
-# the SRAM's clock came 250 ps late after global routing.
+# branch balance
+# The branches differ in their gate's load, their distance along the trunk
+# and the depth of their subtree. Each branch that arrives early gets
+# buffers ahead of its gate until its sinks' mean arrival at FF, where hold
+# is closed, lies within half a buffer of the latest branch's.
 proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CLKBUF|ICG)} [[$inst getMaster] getName]]
 }
 
-set leaves {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[is_tree_cell $inst]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend pending [$pin getNet]
-        }
-      }
-    } elseif {[regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
-      lappend leaves $net
-    }
-  }
-}
-
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach pin $sram_clocks {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach net [lsort -unique $leaves] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
+proc branch_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending cell]
+    foreach pin [$cell getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
         continue
       }
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      foreach far [[$pin getNet] getITerms] {
+        if {[$far getIoType] ne "INPUT"} {
+          continue
+        }
+        set next [$far getInst]
+        if {[[$next getMaster] isBlock] || [regexp {^(SDFH|DFF)} [[$next getMaster] getName]]} {
+          if {[[$far getMTerm] getName] in {CLK clk}} {
+            lappend sinks [get_pins [$next getName]/[[$far getMTerm] getName]]
+          }
+        } elseif {[is_tree_cell $next]} {
+          lappend pending $next
+        }
       }
     }
   }
-  set sram [$pin getInst]
-  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 131 [format "%s clock from %s, %.1f um from that net's driver." \
-    [$sram getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branches [list $inst CLK [branch_sinks $inst]]
+  } elseif {[string match clock_free_* $name] || [string match *_u_macro_clock $name]} {
+    lappend branches [list $inst A [branch_sinks $inst]]
+  }
+}
+
+# The target is the latest branch before any buffer, so that no branch
+# needs more than it has. A branch gets one more buffer while it lies more
+# than half a buffer's delay early.
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_count 0
+estimate_parasitics -placement
+set target 0
+foreach branch $branches {
+  lassign $branch head pin sinks
+  set target [expr {max($target, [mean_arrival $sinks])}]
+}
+set step 10.0
+for {set round 0} {$round < 10} {incr round} {
+  set inserted 0
+  set before {}
+  foreach branch $branches {
+    lassign $branch head pin sinks
+    set arrival [mean_arrival $sinks]
+    if {$target - $arrival > $step / 2} {
+      set iterm [$head findITerm $pin]
+      lassign [$iterm getAvgXY] found x y
+      incr balance_count
+      set name clock_balance_$balance_count
+      insert_buffer -buffer_cell $balance_buffer -net [[$iterm getNet] getName] \
+        -load_pins [get_pins [$head getName]/$pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+      lappend before $sinks $arrival
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  if {!$inserted} {
+    break
+  }
+  set added 0
+  foreach {sinks arrival} $before {
+    set added [expr {$added + [mean_arrival $sinks] - $arrival}]
+  }
+  set step [expr {$added / $inserted}]
+  utl::info FLW 137 [format "Branch balance round %d: %d buffers of %.1f ps, target %.1f ps." \
+    $round $inserted $step $target]
+}
+foreach branch $branches {
+  lassign $branch head pin sinks
+  utl::info FLW 138 [format "Branch %s: %d sinks, mean arrival %.1f ps." [$head getName] \
+    [llength $sinks] [mean_arrival $sinks]]
 }
 detailed_placement
 
@@ -186,9 +282,9 @@ report_worst_slack -min -digits 1
 # analysis would leave them untimed, and they have no logic to delay them.
 set cts_setup_margin 20
 
-# Hold inside a block reads a few picoseconds worse in flat timing than
-# alone, so the bank keeps 10 ps beyond the hold uncertainty.
-set cts_hold_margin 10
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so
+# the bank keeps 6 ps beyond the hold uncertainty.
+set cts_hold_margin 6
 set hold_buffers_before [llength [get_cells -quiet hold*]]
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_case_analysis [get_ports scan_en]

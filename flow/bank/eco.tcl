@@ -8,12 +8,15 @@ source flow/common/eco.tcl
 
 read_db $bank_dir/routed.odb
 load_kit_corners {SS FF} $bank_macros
-set ::clock_tree_built 1
-read_sdc $bank_sdc
-set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
   read_spef -corner $corner $bank_dir/routed.spef
 }
+
+# The port delays take the register nearest the mean clock arrival as their
+# reference, so the constraints follow the parasitics, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 set report_dir $bank_dir/reports
 
 proc report_stage {stage} {

@@ -6,9 +6,6 @@ source flow/common/corners.tcl
 
 read_db $bank_dir/cts.odb
 load_kit_corners {SS FF} $bank_macros
-set ::clock_tree_built 1
-read_sdc $bank_sdc
-set_propagated_clock [all_clocks]
 kit_dont_use
 load_parasitics
 set_wire_rc -clock -layer M5
@@ -97,12 +94,19 @@ detailed_placement
 pin_access
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port delays take the register nearest the mean clock arrival as their
+# reference, so the constraints are read only once the wires are estimated,
+# as sign-off reads them after its parasitics.
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 report_stage "global route"
 
 # repair on the global route's parasitics, with the same margins as after the
 # tree; the scan enable is released for hold, as there
 set route_setup_margin 10
-set route_hold_margin 10
+set route_hold_margin 6
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]

@@ -255,6 +255,48 @@ foreach inst [$block getInsts] {
 # scan chains
 scan_stitch scan_in scan_out
 
+# chain order by clock gate
+# Stitched by location alone, a chain hopped between the subtrees of
+# different clock gates at nearly every step, and each such hop, a QN wired
+# straight to the next SI with no common clock path beyond the root, needed
+# a hold buffer after the tree (279 of them in run bank-cts-trunks). Each
+# chain keeps its flops and its ends, and takes them gate by gate, in the
+# order in which the location stitch first reached each gate's flops.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set net [$bterm getNet]
+  set order {}
+  while {$net ne $out_net} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      error "place: scan chain $index ends before scan_out\[$index\]"
+    }
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  set last [lindex $order end]
+  set groups [dict create]
+  foreach flop [lrange $order 0 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set net [$bterm getNet]
+  foreach flop [concat {*}[dict values $groups] [list $last]] {
+    set pin [$flop findITerm SI]
+    $pin disconnect
+    $pin connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  utl::info FLW 125 "Scan chain $index: [llength $order] flops in [dict size $groups] clock groups."
+}
+
 # repair
 # The functional constraints hold the scan enable at 0, which would leave its
 # net to every scan flop unbuffered. It is released for port buffering and

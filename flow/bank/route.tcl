@@ -4,15 +4,12 @@ source flow/bank/settings.tcl
 source flow/common/load.tcl
 source flow/common/corners.tcl
 
-# Detailed routing takes most of this stage; eight threads, pinned, so that
-# a rerun gives the same wires.
-set_thread_count 8
+# Detailed routing takes most of this stage. The thread count stays pinned,
+# so that a rerun gives the same wires.
+set_thread_count 6
 
 read_db $bank_dir/grt.odb
 load_kit_corners {SS FF} $bank_macros
-set ::clock_tree_built 1
-read_sdc $bank_sdc
-set_propagated_clock [all_clocks]
 load_parasitics
 set report_dir $bank_dir/reports
 
@@ -56,6 +53,12 @@ write_spef $bank_dir/routed.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $bank_dir/routed.spef
 }
+
+# The port delays take the register nearest the mean clock arrival as their
+# reference, so the constraints follow the parasitics, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 report_stage "extracted"
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/route_setup.rpt
