@@ -15,11 +15,11 @@ set_wire_rc -clock -layer M5
 # also take M2 and M3, which it needs only through the band.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# After the tree and hold repair, the kit's adjustment of 0.25 did not
-# converge in 150 rounds, and 0.15 left one track short at the west channel's
-# mouth after 100. At 0.10 it converges in about 30 rounds, with no layer
-# above 33% in use.
-set route_adjustment 0.10
+# The kit's layer adjustment of 0.25 is kept, so that the guides count the
+# tracks that pin access takes in the band. With 824 hold buffers after the
+# tree and this repair (run bank-grid-row) it did not converge in 150 rounds
+# and the stage ran at 0.10. With 96 it converges with no overflow.
+set route_adjustment 0.25
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 set report_dir $bank_dir/reports

@@ -305,7 +305,18 @@ foreach bterm [$block getBTerms] {
 # shift mode at 100 MHz.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Every input port drives its register through a delay cell rather than a
+# buffer. The port's data may change at the registers' mean clock arrival
+# (minimum input delay 0), and against 5% OCV on the unshared tree, the
+# 8 ps uncertainty and the margin, a plain buffer left nearly every input
+# about 15 ps short of hold at FF. Hold repair then put a second cell on
+# each of them in the band's pin fields (260 of them in run bank-trunks).
+set port_delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $port_delay_cell
+buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_R
+set_dont_use $port_delay_cell
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20

@@ -21,12 +21,12 @@ proc report_stage {stage} {
 }
 
 # detailed route
-# The first full route went from 9,852 to 561 violations in 21 iterations of
-# 8 to 13 minutes each, most of them in the band. The stage stops after 12
-# iterations, so that the routed database is written and the rest is left
-# to the report.
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -verbose 1 \
-  -droute_end_iter 12
+# An iteration takes 14 to 19 minutes on this bank, and in run
+# bank-grid-row the last ones went to the band alone, on two threads in
+# effect. The stage stops after 8 iterations, so that the routed database
+# is written and the rest is left to the report.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 2 -verbose 1 \
+  -droute_end_iter 8
 set drc_count [detailed_route_num_drvs]
 utl::info FLW 142 "Detailed route leaves $drc_count violations."
 check_antennas -report_file $report_dir/route_antennas.rpt
