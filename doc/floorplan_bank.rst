@@ -72,10 +72,13 @@ read halves stayed on their replica's bus, about 310 nets had to cross
   the middle columns.
 
 The crossings leave the strip at its two mouths, and the west one, where
-the upstream pin field ends, is the most crowded spot of the band. A
-trial detailed route without a clock tree ended with 41 errors on signal
-nets, 34 of them at that mouth (run ``bank-band-pins``), so the band is
-routable but not yet clean there.
+the upstream pin field ends, is the most crowded spot of the band. The
+band held 824 hold buffers in run ``bank-grid-row``, most of them on the
+input ports and on scan hops, and its detailed route kept 732 violations
+there, at x 23 to 41 um. With the clock tree, chain order and port delay
+cells described below, 166 hold buffers remain, the global route has no
+overflow at the kit's layer adjustment of 0.25, and the band routes clean
+(run ``bank-port-delay``).
 
 Sizes
 -----
@@ -170,6 +173,14 @@ routing overflowed there (run ``bank-band-pins``). The clock pin sits at
 the middle so that the two replicas' trees start at equal distances. The
 top's spine runs along the whole south edge, so any position suits it.
 
+Each input port reaches its register through a delay cell (``HB4xp67``,
+about 35 ps at FF) instead of a plain buffer. An input may change at the
+registers' mean clock arrival (minimum input delay 0), and with 5% OCV on
+the unshared tree, the 8 ps hold uncertainty and the 6 ps margin a port
+register needs about 30 ps of path from its pin at FF. With a plain buffer
+nearly every input got a second cell from hold repair in the pin fields
+(run ``bank-clock-trunks``).
+
 Power grid
 ----------
 
@@ -193,6 +204,48 @@ climbs the west half of its strip and comes back down the east half, so it
 starts and ends near the south edge. The kit's scan flop has only QN, so
 each chain inverts from flop to flop. The 2,275 flops give chains of 284
 and 285 flops.
+
+Each chain then takes its flops gate by gate, in the order in which the
+location stitch first reached each clock gate's flops, and keeps its ends.
+A QN to SI hop has no logic to delay it, so a hop between the subtrees of
+two gates misses hold at FF. Stitched by location alone, 273 hops needed a
+hold buffer (run ``bank-grid-row``). By gate, a chain crosses between
+subtrees 7 to 13 times, and 25 hops needed one (run ``bank-clock-trunks``).
+
+Clock tree
+----------
+
+The clock pin lies at the middle of the south edge, below the crossing
+strip, which has no rows. Its net is the root of the tree and runs along
+the band to one BUFx16f trunk at the foot of each channel. Each trunk
+drives the clock gates of its half, one BUFx8 for its half's free flops,
+and a BUFx4 beside each of its four SRAMs' clock pins, which stands in for
+a gate's delay. The tree builder adds only the subtrees below these cells,
+with BUFx4 to BUFx12 on M4 and M5, estimated as M5. Each branch is then
+balanced at FF by BUFx4 cells ahead of its gate, until its sinks' mean
+arrival lies within half a buffer (about 7 ps) of the latest branch's, so
+the SRAMs arrive within the spread of their flops. The write port's gate
+drives all 142 write port registers, on both sides of the strip, so its
+subtree is the one that crosses it.
+
+The top balances its own flops to the bank's insertion as the views give
+it (routed bank of run ``bank-port-delay``, each view written alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock tree path, earliest (ps)
+     - clock tree path, latest (ps)
+   * - SS
+     - 217.8
+     - 281.0
+   * - TT
+     - 162.3
+     - 222.3
+   * - FF
+     - 130.5
+     - 188.2
 
 Timing views
 ------------
