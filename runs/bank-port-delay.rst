@@ -125,3 +125,75 @@ follows (each corner written in a session of its own):
 
 .. image:: images/lwaftr_bank_port_delay.png
    :width: 480
+
+Sign-off
+--------
+
+``signoff run signoff/lwaftr_bank.toml --out build/signoff-bank-port-delay``
+(full run, 12 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lwaftr_bank (not signed off): 24 passed; failed: drc, lvs,
+   slack, electrical; open: routing
+   routing   3 router markers on u_dn.g_sram[0].u_sram.read_data[4] at 84.6, 17.1 um
+   slack     setup +0.9 ps at SS, hold +3.1 ps at FF (dn_key[14] to u_dn.t2_key[14])
+   clocks    port skew 24.2 ps at SS (at most 50), clock slew 47.0 ps at TT (at most 60)
+   lvs       0 shorts, 0 of 13,976 nets open
+   ir        drop 0.289% on VDD, 0.333% on VSS (at most 1%)
+
+drc, lvs, slack and electrical failed only because their pending rows
+(``drc:rule/*``, ``lvs:shorts``, ``slack:hold/*``, ``electrical:slew/*``)
+no longer have anything to cover: the DRC deck, the shorts, hold at every
+corner and the slew and capacitance limits all pass. Only the routing row
+stays, with this run's three markers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bank-grid-row``
+     - ``bank-port-delay``
+   * - hold buffers, tree and global route
+     - 591 + 233 = 824
+     - 28 + 138 = 166
+   * - hold buffers in the band (y below 8.3 um)
+     - 238
+     - 15
+   * - clock tree path at SS, latest (views)
+     - 413.6 ps
+     - 281.0 ps
+   * - clock tree path at FF, latest (views)
+     - 262.6 ps
+     - 188.2 ps
+   * - global route overflow
+     - 0 at 0.10, no convergence at 0.25
+     - 0 at 0.25
+   * - detailed route violations
+     - 732 after 13 iterations
+     - 3 after 8 iterations
+   * - setup at SS, hold at FF (sign-off)
+     - +4.3 ps, -6.5 ps
+     - +0.9 ps, +3.1 ps
+   * - pins over the slew limit (sign-off)
+     - 16
+     - 0
+   * - LVS shorts, DRC markers (sign-off)
+     - 48, 70
+     - 0, 0
+
+The outline and the pins are unchanged (135.864 x 176.58 um, 23,991 um2,
+aspect 1.2997), so no pin moved.
+
+Not checked and open
+--------------------
+
+Hold at FF keeps 3.1 ps, below the 4 to 6 ps that flat timing may take
+from it. The worst paths are the lookup pipeline's QN and inverter from
+the port registers to ``t2_key``. The route's three markers at the SRAM
+pin were not removed. Flat timing across the top was not run on this
+bank, and the committed views were not refreshed. The ECO's hold repair
+was not tried, since it needs another detailed route.
