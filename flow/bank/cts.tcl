@@ -37,8 +37,8 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the flops that launch their addresses and capture their data.
-# Their clock pins are taken off the clock net here and hung on the register
-# tree once it is built.
+# Their clock pins are taken off the clock net here and get buffers of their
+# own on the trunks below.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -119,8 +119,7 @@ foreach side {west east} {
 
 # SRAM clock buffers
 # Each SRAM gets a buffer beside its clock pin on its half's trunk, which
-# stands in for a clock gate's delay. The tree builder would otherwise put
-# the SRAMs on a macro tree of their own, clocked well before their flops.
+# stands in for a clock gate's delay.
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
