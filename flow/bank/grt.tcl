@@ -6,9 +6,6 @@ source flow/common/corners.tcl
 
 read_db $bank_dir/cts.odb
 load_kit_corners {SS FF} $bank_macros
-set ::clock_tree_built 1
-read_sdc $bank_sdc
-set_propagated_clock [all_clocks]
 kit_dont_use
 load_parasitics
 set_wire_rc -clock -layer M5
@@ -18,11 +15,11 @@ set_wire_rc -clock -layer M5
 # also take M2 and M3, which it needs only through the band.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# After the tree and hold repair, the kit's adjustment of 0.25 did not
-# converge in 150 rounds, and 0.15 left one track short at the west channel's
-# mouth after 100. At 0.10 it converges in about 30 rounds, with no layer
-# above 33% in use.
-set route_adjustment 0.10
+# The kit's layer adjustment of 0.25 is kept, so that the guides count the
+# tracks that pin access takes in the band. With 824 hold buffers after the
+# tree and this repair (run bank-grid-row) it did not converge in 150 rounds
+# and the stage ran at 0.10. With 96 it converges with no overflow.
+set route_adjustment 0.25
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 set report_dir $bank_dir/reports
@@ -97,12 +94,19 @@ detailed_placement
 pin_access
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port delays take the register nearest the mean clock arrival as their
+# reference, so the constraints are read only once the wires are estimated,
+# as sign-off reads them after its parasitics.
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 report_stage "global route"
 
 # repair on the global route's parasitics, with the same margins as after the
 # tree; the scan enable is released for hold, as there
 set route_setup_margin 10
-set route_hold_margin 10
+set route_hold_margin 6
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]

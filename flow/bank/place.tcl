@@ -255,6 +255,48 @@ foreach inst [$block getInsts] {
 # scan chains
 scan_stitch scan_in scan_out
 
+# chain order by clock gate
+# Stitched by location alone, a chain hopped between the subtrees of
+# different clock gates at nearly every step, and each such hop, a QN wired
+# straight to the next SI with no common clock path beyond the root, needed
+# a hold buffer after the tree (279 of them in run bank-cts-trunks). Each
+# chain keeps its flops and its ends, and takes them gate by gate, in the
+# order in which the location stitch first reached each gate's flops.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set net [$bterm getNet]
+  set order {}
+  while {$net ne $out_net} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      error "place: scan chain $index ends before scan_out\[$index\]"
+    }
+    lappend order $next
+    set net [[$next findITerm QN] getNet]
+  }
+  set last [lindex $order end]
+  set groups [dict create]
+  foreach flop [lrange $order 0 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set net [$bterm getNet]
+  foreach flop [concat {*}[dict values $groups] [list $last]] {
+    set pin [$flop findITerm SI]
+    $pin disconnect
+    $pin connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  utl::info FLW 125 "Scan chain $index: [llength $order] flops in [dict size $groups] clock groups."
+}
+
 # repair
 # The functional constraints hold the scan enable at 0, which would leave its
 # net to every scan flop unbuffered. It is released for port buffering and
@@ -263,7 +305,18 @@ scan_stitch scan_in scan_out
 # shift mode at 100 MHz.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Every input port drives its register through a delay cell rather than a
+# buffer. The port's data may change at the registers' mean clock arrival
+# (minimum input delay 0), and against 5% OCV on the unshared tree, the
+# 8 ps uncertainty and the margin, a plain buffer left nearly every input
+# about 15 ps short of hold at FF. Hold repair then put a second cell on
+# each of them in the band's pin fields (260 of them in run bank-trunks).
+set port_delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $port_delay_cell
+buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_R
+set_dont_use $port_delay_cell
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20

@@ -4,15 +4,12 @@ source flow/bank/settings.tcl
 source flow/common/load.tcl
 source flow/common/corners.tcl
 
-# Detailed routing takes most of this stage; eight threads, pinned, so that
-# a rerun gives the same wires.
-set_thread_count 8
+# Detailed routing takes most of this stage. The thread count stays pinned,
+# so that a rerun gives the same wires.
+set_thread_count 6
 
 read_db $bank_dir/grt.odb
 load_kit_corners {SS FF} $bank_macros
-set ::clock_tree_built 1
-read_sdc $bank_sdc
-set_propagated_clock [all_clocks]
 load_parasitics
 set report_dir $bank_dir/reports
 
@@ -24,12 +21,12 @@ proc report_stage {stage} {
 }
 
 # detailed route
-# The first full route went from 9,852 to 561 violations in 21 iterations of
-# 8 to 13 minutes each, most of them in the band. The stage stops after 12
-# iterations, so that the routed database is written and the rest is left
-# to the report.
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 4 -verbose 1 \
-  -droute_end_iter 12
+# An iteration takes 14 to 19 minutes on this bank, and in run
+# bank-grid-row the last ones went to the band alone, on two threads in
+# effect. The stage stops after 8 iterations, so that the routed database
+# is written and the rest is left to the report.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 2 -verbose 1 \
+  -droute_end_iter 8
 set drc_count [detailed_route_num_drvs]
 utl::info FLW 142 "Detailed route leaves $drc_count violations."
 check_antennas -report_file $report_dir/route_antennas.rpt
@@ -56,6 +53,12 @@ write_spef $bank_dir/routed.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $bank_dir/routed.spef
 }
+
+# The port delays take the register nearest the mean clock arrival as their
+# reference, so the constraints follow the parasitics, as in sign-off.
+set ::clock_tree_built 1
+read_sdc $bank_sdc
+set_propagated_clock [all_clocks]
 report_stage "extracted"
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/route_setup.rpt
