@@ -169,6 +169,23 @@ Bank partition
      - –
      - 135.864 x 176.58 um
 
+   * - ``bank-clock-trunks``, a trunk per channel, chains by clock gate
+     - clock tree, global route and repair
+     - +13.2
+     - 0
+     - +4.2 at FF
+     - 0 at adjustment 0.10
+     - –
+     - 135.864 x 176.58 um, 56.2%, 354 hold buffers
+   * - ``bank-port-delay``, input ports through a delay cell
+     - detailed route (8 iterations), ECO, GDS, full ``signoff run``: FAIL only on rows that cover nothing, routing open
+     - +0.9
+     - 0
+     - +3.1 at FF
+     - 0 at 0.25
+     - 3
+     - 23,991 um2, 56.3%, 166 hold buffers
+
 Top
 ---
 
