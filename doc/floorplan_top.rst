@@ -3,8 +3,10 @@ Top floorplan
 
 The top is a square die around a 2 x 2 cluster of the four bank partitions.
 The north row (``u_bank0`` west, ``u_bank1`` east) is placed R0 and the south
-row (``u_bank2``, ``u_bank3``) MX, so the four port edges face an 8 um spine
-between the rows. The crossbar runs along the spine. A west strip holds the
+row (``u_bank2``, ``u_bank3``) MX, so the four port edges face a 10 um spine
+between the rows. The spine is the banks' pin channel and holds no logic: the
+crossbar is wires from the strips' registers to the bank pins, with trunks on
+M6 over the banks' port edges. A west strip holds the
 ingress, the port-set rules and the hashes, and an east strip holds the merge,
 the prefix table, the output registers, the update engine and the two shadow
 SRAMs. Data enters on the west edge, crosses the spine once to the banks and
@@ -18,40 +20,40 @@ once back from them, and leaves on the east edge.
      - y (um)
      - contents
    * - west strip
-     - 0.27 to 35.81
+     - 0.27 to 37.97
      - full height
      - ingress, rules, port-set map, hashes (T0)
    * - bank cluster
-     - 35.81 to 311.54
-     - 0.27 to 361.43
+     - 37.97 to 313.70
+     - 0.27 to 363.43
      - four banks, 4 um between the columns
    * - spine
-     - 35.81 to 311.54
-     - 176.85 to 184.85
-     - crossbar, bank clock and scan connections
+     - 37.97 to 313.70
+     - 176.85 to 186.85
+     - bank pins, crossbar wires, five islands of rows for the clock and repeaters
    * - east strip
-     - 311.54 to 361.53
+     - 313.70 to 363.69
      - full height
      - merge (T6), prefix table (T7, T8), outputs, engine, shadow SRAMs
 
 The script ``flow/top/floorplan.tcl`` computes every figure here from the
 views that it reads, so a new bank abstract moves the plan without edits. The
 figures below are those of the bank's abstract at 135.864 x 176.58 um (run
-``bank-band-pins``), as the placed top of run ``top-place-bank-views`` has
-them.
+``bank-grid-row``), as the floorplan of run ``top-spine-islands`` has them.
 
 Outline
 -------
 
-The cluster is 2 x 135.864 + 4 = 275.73 um wide and 2 x 176.58 + 8 =
-361.16 um tall, so it sets the die's height. We round the core up to whole
-rows (1,338 rows of 0.27 um, 361.26 um) and add one row all round, so the
+The cluster is 2 x 135.864 + 4 = 275.73 um wide and 2 x 176.58 + 10 =
+363.16 um tall, so it sets the die's height. We round the core up to whole
+rows (1,346 rows of 0.27 um, 363.42 um) and add one row all round, so the
 outer rails and their vias stay inside the die. The die is therefore
-361.8 um square, an aspect of exactly 1.
+363.96 um square (132,467 um2, against the outline goal of 133,000 um2), an
+aspect of exactly 1.
 
 The east strip keeps the planned 50 um, which holds the 20.3 um shadow stack
 and about 30 um of logic beside it. The west strip takes the rest of the
-width, at least 20 um, here 35.53 um. Its logic (ingress, both rule sets,
+width, at least 20 um, here 37.69 um. Its logic (ingress, both rule sets,
 port-set maps and hashes) spread 150 um along a 20 um strip and missed the
 clock there by 345 ps. At 36.8 um the same netlist met it (run
 ``top-place-west-strip``). At 35.53 um the current netlist meets it with
@@ -75,23 +77,23 @@ Macros
      - orientation
    * - ``u_bank0``, ``u_bank1``
      - ``lwaftr_bank``
-     - (35.81, 184.85), (175.68, 184.85)
+     - (37.97, 186.85), (177.84, 186.85)
      - R0
    * - ``u_bank2``, ``u_bank3``
      - ``lwaftr_bank``
-     - (35.81, 0.27), (175.68, 0.27)
+     - (37.97, 0.27), (177.84, 0.27)
      - MX
    * - first shadow SRAM (banks 0 and 1)
      - ``fakeram7_2048x39``
-     - (341.20, 194.93)
+     - (343.36, 197.09)
      - R0, pins west
    * - second shadow SRAM (banks 2 and 3)
      - ``fakeram7_2048x39``
-     - (341.20, 28.32)
+     - (343.36, 30.48)
      - R0, pins west
    * - prefix register files (``u_prefix.u_ds_prefix``, ``u_us_prefix``)
      - ``fakeregfile_64x64``
-     - (313.53, 190.90), (313.53, 142.90)
+     - (315.69, 192.86), (315.69, 142.90)
      - MY, pins east
 
 The shadow SRAMs are stacked flush with the east and north edges with their
@@ -102,8 +104,41 @@ logic. Positions are snapped to the routing tracks by ``place_macro``, which
 keeps the bank pins on the top's M5 tracks in both orientations.
 
 Rows end 2 um from the sides of every macro and 1 um from its top and
-bottom. The gap between the bank columns therefore holds no cells, and the
-spine keeps 6 um of rows (22 rows). Tap cells stand every 25 um in every row.
+bottom. The gap between the bank columns therefore holds no cells. Tap cells
+stand every 25 um in every row.
+
+Spine
+-----
+
+About 1,750 bank pins enter the spine on M5, three tracks apart, from both
+sides. The first layout had 22 rows of logic there, the T0 registers among
+them, since they drive all four banks and the placer drew them to the
+centre. Its detailed route left 28,495 of its 34,380 violations in the spine
+(run ``top-route``). The spine now keeps rows only in five islands on its
+centre line, each 16 um wide and 16 rows (4.32 um) tall, which leaves 2.8 um
+of free channel along each bank edge for the pins' turns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - island centre x (um)
+     - what stands there
+   * - 104.93, 244.80
+     - the clock buffer of the bank column (its clock pins above and below), repeaters
+   * - 175.83
+     - the tree's centre buffer at the column gap, repeaters
+   * - 71.45, 279.24
+     - repeaters, halfway between each strip and the clock islands
+
+The rest of the spine has no rows, no rails and no M5 straps, and a hard
+placement blockage, because the global placer reads blockages and not rows.
+The islands carry a soft blockage, so the placer keeps logic out of them
+while the tree and the resizer can still put buffers there. Repeaters that
+the resizer puts in the open spine are legalized into the nearest island
+or strip, up to 60 um away. Each strip register reaches its bank pins by a
+wire, with such repeaters where the resizer needs them. Global routing counts
+the spine's M2 and M4 at half their tracks, so the long runs climb to M6 over
+the banks, where the banks leave every track free.
 
 Pins
 ----
@@ -150,7 +185,7 @@ Pins
 
 The east pins use M6 because the shadow SRAMs block M1 to M4 up to the edge.
 The south pins use M7 to keep clear of the M5 straps. In run
-``top-place-bank-views`` the spine's centre line is at y = 180.85 um, and
+``top-spine-islands`` the spine's centre line is at y = 181.85 um, and
 the integration notes give the resulting pin positions.
 
 The reset needs care. ``rst_n`` arrives 550 ps into the cycle and goes
@@ -177,7 +212,7 @@ Power grid
      - rails on every row
      - 0.018, 0.54
    * - M5
-     - strips and spine, taking the rail vias
+     - strips and spine islands, taking the rail vias
      - 0.216, 4.32
    * - M5
      - over the shadow SRAMs and prefix register files, on their M4 bars

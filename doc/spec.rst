@@ -799,14 +799,37 @@ Clocking and scan
 -----------------
 
 The slice has one clock, ``clk``, at 1.0 GHz in function and 100 MHz in
-scan shift. Its pin is on the west edge at the spine. The top's clock tree
-runs along the spine, where the clock pins of all four banks lie on their
-port edges. Each bank has its own tree, built in its own run, and the top
-balances its flops to the banks' insertion delay as the banks' timing views
-give it. The clock pins of the top's four SRAMs are taken off the tree
-before it is built and hung on the register tree afterwards, because the
-tree builder would otherwise put them on a separate macro tree and clock
-them well before the flops.
+scan shift. Its pin is on the west edge at the spine's centre line. Each
+bank has its own tree, built in its own run, and its timing views give the
+insertion delay from its clock pin to its flops. The top's tree is built as
+a structure around that figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell and place
+     - drives
+   * - root
+     - BUFx16f beside the clock port
+     - the spine, 172 um east to its centre
+   * - centre
+     - BUFx24 in the spine's centre island, at the column gap
+     - four branches: both strips' buffers (142 um each) and both bank clock buffers (71 and 69 um)
+   * - strip buffers
+     - BUFx16f at each strip's end of the spine
+     - the strip's tree, built by the tree builder below it, gates and their subtrees included
+   * - bank clock buffers
+     - BUFx12f in the spine island at each bank column's clock pins
+     - the clock pins of the bank above and the bank below, 5 um away
+
+The four bank clock pins lie symmetric about the centre island, so every
+bank sees the same trunk. A bank's flops are clocked at its pin's arrival
+plus its insertion delay. The later of the two strips' flop means and the
+banks' flops sets the target, and every earlier branch gets delay buffers
+(BUFx4, about 25 ps each at SS) ahead of its buffer, until the four branches
+agree within one such buffer. The SRAM clocks are hung on the free tree
+where its arrival is nearest the flops' mean, never behind a gate.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred in synthesis, with
 their SE pin on ``scan_en``, so every gate is open in shift. At the top,

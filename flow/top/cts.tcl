@@ -118,144 +118,87 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# strip trunks
-# Built over the whole die, the tree's upper branches crossed the bank
-# cluster, where no buffer can stand, and one branch of 207 flops came
-# 380 ps after the rest. Each strip gets a trunk buffer at the spine's end
-# instead, which takes every sink on its side of the die's centre line. The
-# builder buffers the root net to the two trunks along the spine.
-set banks [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {[$block findInst $name] getBBox}]
-set cluster_west [[lindex $banks 0] xMin]
-set cluster_east [[lindex $banks 1] xMax]
-set spine_y [expr {([[lindex $banks 2] yMax] + [[lindex $banks 0] yMin]) / 2}]
+# Trunk
+# The clock enters at the spine's west end. A root buffer beside the port
+# drives the spine to the island at its centre, and the tree splits there
+# four ways: to a buffer at each strip's end of the spine, and to the two
+# bank clock islands, whose buffers drive the clock pins of the bank above
+# and the bank below. The four branches are 70 to 145 um long, so the two
+# strips see the same trunk delay and the four banks the same pin arrival.
+# The router builds the strip trees below their buffers, and the banks are
+# hung on their island buffers after it.
+set banks [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} {$block findInst $name}]
+set cluster_west [[[lindex $banks 0] getBBox] xMin]
+set cluster_east [[[lindex $banks 1] getBBox] xMax]
+set spine_y [expr {([[[lindex $banks 2] getBBox] yMax] + [[[lindex $banks 0] getBBox] yMin]) / 2}]
+set centre_x [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 1] getBBox] xMin]) / 2}]
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set trunk_x(west) [expr {$cluster_west - [ord::microns_to_dbu 10]}]
-set trunk_x(east) [expr {$cluster_east + [ord::microns_to_dbu 10]}]
-foreach side {west east} {
-  set trunk($side) [odb::dbInst_create $block $trunk_master clock_trunk_$side]
-  set trunk_net($side) [odb::dbNet_create $block clock_trunk_${side}_net]
-  $trunk_net($side) setSigType CLOCK
-  [$trunk($side) findITerm A] connect $clock_net
-  [$trunk($side) findITerm Y] connect $trunk_net($side)
-  $trunk($side) setLocation $trunk_x($side) $spine_y
-  $trunk($side) setPlacementStatus PLACED
+set port_box [[$block findBTerm clk] getBBox]
+
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
 }
+
+set root_net [trunk_buffer clock_root BUFx16f_ASAP7_75t_L \
+  [expr {[$port_box xMax] + [ord::microns_to_dbu 3]}] $spine_y $clock_net]
+set centre_net [trunk_buffer clock_centre BUFx24_ASAP7_75t_L $centre_x $spine_y $root_net]
+set strip_net(west) [trunk_buffer clock_strip_west BUFx16f_ASAP7_75t_L \
+  [expr {$cluster_west - [ord::microns_to_dbu 4]}] $spine_y $centre_net]
+set strip_net(east) [trunk_buffer clock_strip_east BUFx16f_ASAP7_75t_L \
+  [expr {$cluster_east + [ord::microns_to_dbu 4]}] $spine_y $centre_net]
+foreach {side upper lower} {west u_bank0 u_bank2 east u_bank1 u_bank3} {
+  lassign [[[$block findInst $upper] findITerm clk] getAvgXY] found pin_x pin_y
+  set bank_net($side) [trunk_buffer clock_banks_$side BUFx12f_ASAP7_75t_L $pin_x $spine_y $centre_net]
+  foreach pin $bank_clocks {
+    if {[[$pin getInst] getName] in [list $upper $lower]} {
+      $pin connect $bank_net($side)
+    }
+  }
+}
+
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {$inst eq $trunk(west) || $inst eq $trunk(east)} {
+  if {[string match clock_* [$inst getName]]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
   set side [expr {$x < $die_centre ? "west" : "east"}]
   $iterm disconnect
-  $iterm connect $trunk_net($side)
+  $iterm connect $strip_net($side)
 }
 foreach side {west east} {
-  utl::info FLW 207 "Clock trunk $side: [expr {[llength [$trunk_net($side) getITerms]] - 1}] sinks."
+  utl::info FLW 207 "Clock strip $side: [llength [$strip_net($side) getITerms]] pins."
 }
 detailed_placement
 
-# tree
-estimate_parasitics -placement
-repair_clock_inverters
-# The builder's latency balancing padded every branch with 13 to 26 delay
-# buffers (276 in all), to about 1 ns at SS. Under the 5% derate those
-# unshared chains cost 40 ps of hold on almost every flop, and 7,145
-# endpoints failed hold. It is turned off, and the subtree retaps below
-# balance the branches instead.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -dont_use_dummy_load -no_insertion_delay
-set_propagated_clock [all_clocks]
-repair_clock_nets
-detailed_placement
-
-# SRAM clock buffers
-# Each SRAM clock pin gets a buffer beside it, fed from the tree net that
-# drives flops, within reach of the pin, whose clock is nearest to the flops'
-# mean. Taken by distance alone, a shadow SRAM hung on the gates' upper tree
-# and was clocked 360 ps before the flops that capture its data.
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]
 }
 
-# Only nets of the free tree qualify: the SRAMs' clocks are ungated in the
-# RTL, and a net behind a clock gate would stop an SRAM's clock whenever
-# that gate is off. A first version walked through the gates too and hung
-# all six SRAM clocks on gated nets; sign-off's equivalence check and the
-# final netlist's simulations failed on it (run top-signoff).
-set leaves {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[is_tree_cell $inst]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend pending [$pin getNet]
-        }
-      }
-    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-      lappend leaves $net
-    }
+# Strip trees
+# Only the strip nets and the gated nets below them get a tree, so the
+# trunk stays as placed.
+set tree_nets [list [$strip_net(west) getName] [$strip_net(east) getName]]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
   }
 }
-
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  lappend arrivals [get_property $clock_pin arrival_max_rise]
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set sram_buffer_delay 25.0
-set sram_reach [ord::microns_to_dbu 150]
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach pin $sram_clocks {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_error 1e18
-  set best_distance 0
-  foreach net [lsort -unique $leaves] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance > $sram_reach} {
-        continue
-      }
-      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-      set error [expr {abs([get_property [get_pins $name] arrival_max_rise] + $sram_buffer_delay - $flop_mean)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no flop clock net within reach of [[$pin getInst] getName]"
-  }
-  set sram [$pin getInst]
-  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_[[$pin getMTerm] getName]_clock
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 202 [format "%s/%s clock from %s, %.1f um from that net's driver, %.1f ps from the flops' mean." \
-    [$sram getName] [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance] $best_error]
-}
+repair_clock_inverters
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -dont_use_dummy_load -balance_levels -sink_clustering_enable
+set_propagated_clock [all_clocks]
+repair_clock_nets
 detailed_placement
 
 # subtree retaps
@@ -334,13 +277,14 @@ while {[llength $pending]} {
       lappend roots [list $iterm [[$inst findITerm GCLK] getNet]]
     } elseif {[is_tree_cell $inst]} {
       set output [[$inst findITerm Y] getNet]
-      set drives_flops 0
+      set drives_flops [expr {![string match clock_* [$inst getName]]}]
+      set loads_flops 0
       foreach load [$output getITerms] {
         if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          set drives_flops 1
+          set loads_flops 1
         }
       }
-      if {$drives_flops} {
+      if {$drives_flops && $loads_flops} {
         lappend roots [list $iterm $output]
       }
       lappend pending $output
@@ -369,7 +313,7 @@ foreach root $roots {
   set best ""
   set best_error [expr {abs($shift)}]
   foreach net $free_nets {
-    if {$net eq $current || $net in $below} {
+    if {$net eq $current || $net in $below || [string match clock_* [$net getName]]} {
       continue
     }
     foreach driver [$net getITerms] {
@@ -419,116 +363,154 @@ set times [lsort -real [flop_arrivals_below $clock_net]]
 utl::info FLW 208 [format "%d subtrees moved; flop clock %.1f to %.1f ps at SS, mean %.1f (was %.1f)." \
   $retaps [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $mean_all]
 
-# bank clock taps
-# A bank's flops see its clock pin's arrival plus the view's insertion
-# delay, about 440 ps at SS. Each bank pin gets a buffer beside it, fed from
-# the net that brings its clock nearest to the top's mean flop arrival less
-# that insertion delay: a tree net within reach of the pin, or a feed of its
-# own from the clock port when the banks must be clocked earlier than any
-# such net.
-proc view_insertion_delay {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "cts: no max_clock_tree_path in $file"
-  }
-  return $delay
-}
+# Branch balance
+# A bank's flops see its clock pin's arrival plus the insertion delay of its
+# view. The latest of the two strips' flop means and the two bank columns'
+# flops sets the target, and every earlier branch gets delay buffers ahead of
+# its trunk buffer, so the four branches differ only in what they drive.
 set insertion [view_insertion_delay $bank_views/lwaftr_bank_SS.lib]
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$flop_mean - $insertion}]
-utl::info FLW 204 [format "Flop clock mean %.1f ps at SS, bank insertion %.1f ps, bank pin target %.1f ps." \
-  $flop_mean $insertion $target]
 
-set tree_nets {}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc branch_arrivals {} {
+  global strip_net insertion
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach side {west east} {
+    dict set arrivals strip_$side [mean [flop_arrivals_below $strip_net($side)]]
+  }
+  foreach {side upper lower} {west u_bank0 u_bank2 east u_bank1 u_bank3} {
+    set pins [list [get_pins $upper/clk] [get_pins $lower/clk]]
+    dict set arrivals banks_$side [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] + $insertion}]
+  }
+  return $arrivals
+}
+
+proc pad_branch {branch count} {
+  set block [ord::get_db_block]
+  set trunk [$block findInst clock_$branch]
+  set input [$trunk findITerm A]
+  set upstream [$input getNet]
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_${branch}_pad*]]
+  lassign [$trunk getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr index
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_${branch}_pad$index]
+    set net [odb::dbNet_create $block clock_${branch}_pad${index}_net]
+    $net setSigType CLOCK
+    [$pad findITerm A] connect $upstream
+    [$pad findITerm Y] connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set upstream $net
+  }
+  $input disconnect
+  $input connect $upstream
+}
+
+set pad_delay 25.0
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [branch_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {branch arrival} $arrivals {
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    utl::info FLW 204 [format "Round %d: %s flops at %.1f ps at SS, target %.1f, %d pad buffers." \
+      $round $branch $arrival $target $count]
+    if {$count > 0} {
+      pad_branch $branch $count
+    }
+  }
+  detailed_placement
+}
+dict for {branch arrival} [branch_arrivals] {
+  utl::info FLW 205 [format "Balanced: %s flops at %.1f ps at SS." $branch $arrival]
+}
+
+# SRAM clock buffers
+# Each SRAM clock pin gets a buffer beside it, fed from the tree net that
+# drives flops, within reach of the pin, whose clock is nearest to the flops'
+# mean. Taken by distance alone, a shadow SRAM hung on the gates' upper tree
+# and was clocked 360 ps before the flops that capture its data.
+
+# Only nets of the free tree qualify: the SRAMs' clocks are ungated in the
+# RTL, and a net behind a clock gate would stop an SRAM's clock whenever
+# that gate is off. A first version walked through the gates too and hung
+# all six SRAM clocks on gated nets; sign-off's equivalence check and the
+# final netlist's simulations failed on it (run top-signoff).
+set leaves {}
 set pending [list $clock_net]
 while {[llength $pending]} {
   set pending [lassign $pending net]
-  lappend tree_nets $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [is_tree_cell $inst]} {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[is_tree_cell $inst]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           lappend pending [$pin getNet]
         }
       }
+    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lappend leaves $net
     }
   }
 }
 
-set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set feed [odb::dbInst_create $block $feed_master bank_clock_feed]
-set feed_net [odb::dbNet_create $block bank_clock_feed_net]
-$feed_net setSigType CLOCK
-[$feed findITerm A] connect $clock_net
-[$feed findITerm Y] connect $feed_net
-set port_box [[$block findBTerm clk] getBBox]
-$feed setLocation [expr {[$port_box xMax] + [ord::microns_to_dbu 2]}] [$port_box yMin]
-$feed setPlacementStatus PLACED
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The buffer beside the pin and its wire come on top of the tap's arrival.
-set buffer_delay 25.0
-# The feed's estimate leaves out its own wire, so it is offered only to banks
-# near the port. Offered to all, it took the east column's banks 200 um
-# from the port, which came 110 ps after their target.
-set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set reach [ord::microns_to_dbu 150]
-set feed_reach [ord::microns_to_dbu 120]
-set feed_used 0
-foreach pin $bank_clocks {
+set arrivals {}
+foreach clock_pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+  lappend arrivals [get_property $clock_pin arrival_max_rise]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_buffer_delay 25.0
+set sram_reach [ord::microns_to_dbu 150]
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_error 1e18
-  if {abs($pin_x - [$port_box xMax]) + abs($pin_y - [$port_box yMin]) <= $feed_reach} {
-    set best $feed_net
-    set best_error [expr {abs([get_property [get_pins bank_clock_feed/Y] arrival_max_rise] + $buffer_delay - $target)}]
-  }
-  foreach net $tree_nets {
+  set best_distance 0
+  foreach net [lsort -unique $leaves] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
       }
       lassign [$driver getAvgXY] found x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $sram_reach} {
         continue
       }
       set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-      set error [expr {abs([get_property [get_pins $name] arrival_max_rise] + $buffer_delay - $target)}]
+      set error [expr {abs([get_property [get_pins $name] arrival_max_rise] + $sram_buffer_delay - $flop_mean)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
+        set best_distance $distance
       }
     }
   }
-  if {$best eq $feed_net} {
-    incr feed_used
+  if {$best eq ""} {
+    error "cts: no flop clock net within reach of [[$pin getInst] getName]"
   }
-  set bank [$pin getInst]
-  set name [$bank getName]_clock
-  set buffer [odb::dbInst_create $block $bank_buffer $name]
+  set sram [$pin getInst]
+  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_[[$pin getMTerm] getName]_clock
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $branch
   $pin connect $branch
-  $buffer setLocation [expr {$pin_x - [$bank_buffer getWidth] / 2}] $pin_y
+  $buffer setLocation [expr {$pin_x - [$sram_buffer getWidth]}] $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 205 [format "%s clock from %s, estimated %.1f ps from the target." \
-    [$bank getName] [$best getName] $best_error]
-}
-if {!$feed_used} {
-  odb::dbInst_destroy $feed
-  odb::dbNet_destroy $feed_net
+  utl::info FLW 202 [format "%s/%s clock from %s, %.1f um from that net's driver, %.1f ps from the flops' mean." \
+    [$sram getName] [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance] $best_error]
 }
 detailed_placement
 

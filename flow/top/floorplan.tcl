@@ -18,7 +18,7 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set east_strip 50.0
 set column_gap 4.0
-set spine 8.0
+set spine 10.0
 set cluster_width [expr {2 * $bank_width + $column_gap}]
 set cluster_height [expr {2 * $bank_height + $spine}]
 set core_side [expr {max($cluster_height, 20.0 + $cluster_width + $east_strip)}]
@@ -40,6 +40,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # The north row is placed R0 and the south row MX, so all four port edges face the spine.
 set spine_bottom [expr {$margin + $bank_height}]
 set spine_top [expr {$spine_bottom + $spine}]
+set spine_middle [expr {$spine_bottom + $spine / 2}]
 set west_column [expr {$margin + $west_strip}]
 set east_column [expr {$west_column + $bank_width + $column_gap}]
 foreach {name x y orientation} [list \
@@ -115,7 +116,6 @@ proc place_edge_pins {names edge layer start step} {
   }
 }
 
-set spine_middle [expr {$spine_bottom + $spine / 2}]
 
 # clock at the spine's west end
 place_edge_pins clk west M4 $spine_middle 0
@@ -149,6 +149,79 @@ place_edge_pins $results east M6 [expr {$spine_middle - [llength $results] * 0.3
 # or under the south banks did not.
 set config [port_bits {rst_n cfg_in_ready cfg_in_valid cfg_in_last cfg_in_data* cfg_out_valid cfg_out_ready cfg_out_last cfg_out_data*}]
 place_edge_pins $config south M7 [expr {$west_column + $cluster_width + 1.5}] 0.32
+
+# Spine islands
+# The spine is the banks' pin channel: about 1,750 bank pins enter it on M5
+# from both sides. With 22 rows of logic in it, the detailed route left
+# 28,495 violations there (run top-route). Rows are kept only in five
+# islands on the spine's centre line: one at each column's bank clock pin
+# and one at the column gap, for the clock buffers, and two halfway between
+# the strips and the clock islands. All five take the repeaters of the long
+# nets between the strips and the banks.
+set island_width 16.0
+set island_rows 16
+set site [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite asap7sc7p5t]
+set site_width [$site getWidth]
+set clock_x {}
+foreach name {u_bank0 u_bank1} {
+  lappend clock_x [ord::dbu_to_microns [[[[$block findInst $name] findITerm clk] getBBox] xCenter]]
+}
+set islands {}
+set cluster_east [expr {$west_column + $cluster_width}]
+foreach x [list [expr {($west_column + [lindex $clock_x 0]) / 2}] [lindex $clock_x 0] \
+    [expr {$west_column + $bank_width + $column_gap / 2}] [lindex $clock_x 1] \
+    [expr {([lindex $clock_x 1] + $cluster_east) / 2}]] {
+  lappend islands [list [expr {$x - $island_width / 2}] [expr {$x + $island_width / 2}]]
+}
+set island_bottom [expr {$spine_middle - $island_rows * $row_height / 2}]
+set island_top [expr {$spine_middle + $island_rows * $row_height / 2}]
+set spine_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [ord::dbu_to_microns [$box yMin]]
+  if {$y < $spine_bottom || $y >= $spine_top} {
+    continue
+  }
+  set orient [$row getOrient]
+  set origin_y [$box yMin]
+  set name [$row getName]
+  odb::dbRow_destroy $row
+  incr spine_rows
+  if {$y < $island_bottom - 1e-3 || $y >= $island_top - 1e-3} {
+    continue
+  }
+  foreach island $islands {
+    lassign $island left right
+    set left_site [expr {int(ceil([ord::microns_to_dbu $left] / double($site_width)))}]
+    set right_site [expr {int(floor([ord::microns_to_dbu $right] / double($site_width)))}]
+    odb::dbRow_create $block ${name}_island$left_site $site [expr {$left_site * $site_width}] $origin_y \
+      $orient HORIZONTAL [expr {$right_site - $left_site}] $site_width
+  }
+}
+utl::report [format "Spine: %d rows replaced by %d islands of %d rows, %.1f um wide" \
+  $spine_rows [llength $islands] $island_rows $island_width]
+
+# The global placer reads blockages, not rows, so the spine between the
+# islands is blocked outright. The islands are blocked softly: the placer
+# keeps logic out of them, and the tree's buffers and repair buffers can
+# still stand there.
+proc hard_blockage {left bottom right top} {
+  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+}
+set spine_right [expr {$west_column + $cluster_width}]
+hard_blockage $west_column $spine_bottom $spine_right $island_bottom
+hard_blockage $west_column $island_top $spine_right $spine_top
+set spine_left $west_column
+foreach island $islands {
+  lassign $island left right
+  hard_blockage $spine_left $island_bottom $left $island_top
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $island_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $island_top]]
+  $blockage setSoft
+  set spine_left $right
+}
+hard_blockage $spine_left $island_bottom $spine_right $island_top
 
 # Rows, taps and halos
 # Rows stop 2 um from macro sides and 1 um from their ends, so the 4 um gap

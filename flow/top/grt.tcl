@@ -18,6 +18,24 @@ proc report_stage {stage} {
   }
 }
 
+# Routing capacity
+# The first global route counted every track as free, and its spine was
+# clean while the detailed route left 28,495 violations there (run
+# top-route). The kit's cells take part of M2 and M3 for pin access
+# everywhere, and in the spine the banks' M5 pins, three tracks apart on both
+# sides, take the M4 and M2 tracks that their stubs turn onto. The spine's
+# horizontal layers below M6 are therefore counted at half, so its long runs
+# climb to M6 over the banks.
+set_global_routing_layer_adjustment M2-M7 0.15
+set block [ord::get_db_block]
+set spine_south [[[$block findInst u_bank2] getBBox] yMax]
+set spine_north [[[$block findInst u_bank0] getBBox] yMin]
+set spine_box [list [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] xMin]] [ord::dbu_to_microns $spine_south] \
+  [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]] [ord::dbu_to_microns $spine_north]]
+foreach layer {M2 M4} {
+  set_global_routing_region_adjustment $spine_box -layer $layer -adjustment 0.5
+}
+
 # global route
 # Overflow stops the stage: global_route without -allow_congestion fails.
 pin_access

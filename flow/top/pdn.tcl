@@ -42,6 +42,36 @@ add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114
 
 pdngen
 
+# Spine straps
+# Outside its islands the spine has no rows, so its M5 straps and their via
+# stacks feed nothing and would only take M5 tracks from the bank pins.
+set spine_x0 [ord::microns_to_dbu $west_column]
+set spine_x1 [ord::microns_to_dbu [expr {$west_column + $cluster_width}]]
+set spine_y0 [ord::microns_to_dbu $spine_bottom]
+set spine_y1 [ord::microns_to_dbu $spine_top]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMin] < $spine_x0 || [$sbox xMax] > $spine_x1 || [$sbox yMin] < $spine_y0 || [$sbox yMax] > $spine_y1} {
+        continue
+      }
+      set x [ord::dbu_to_microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+      set in_island 0
+      foreach island $islands {
+        if {$x >= [lindex $island 0] && $x <= [lindex $island 1]} {
+          set in_island 1
+        }
+      }
+      if {!$in_island} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+utl::report "Spine: $removed supply shapes removed outside the islands"
+
 # Connectivity
 # The platform gives M8 and M9 no resistance, which stops the grid checker
 # (PSM-0021). These are the extraction rules' values.

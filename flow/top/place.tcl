@@ -8,6 +8,11 @@ source $project_dir/flow/top/reports.tcl
 read_db $build_dir/2_floorplan.odb
 read_sdc $project_dir/constraints/lwaftr_top_func.sdc
 set_top_wire_rc
+
+# With ideal clocks a bank's outputs carry its whole insertion delay, which
+# the tree later takes back by clocking the banks that much earlier. Placement
+# sees the same by a negative latency on the bank clock pins.
+set_clock_latency [expr {-[view_insertion_delay $bank_views/lwaftr_bank_SS.lib]}] [get_pins u_bank*/clk]
 set_dont_use $top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -31,7 +36,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 
 # Legalization
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  write_db $build_dir/place_unlegal.odb
+  error $message
+}
 optimize_mirroring
 check_placement -verbose
 

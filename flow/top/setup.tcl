@@ -35,6 +35,91 @@ foreach {corner tag} $corner_tags {
   read_liberty -corner $corner $bank_views/lwaftr_bank_$tag.lib
 }
 
+# Bank clock insertion delay, from the view's clock tree path
+proc view_insertion_delay {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    error "no max_clock_tree_path in $file"
+  }
+  return $delay
+}
+
+# Legalization
+# Outside its islands the spine has no rows, and the resizer still puts
+# repeaters on the long nets there. Each cell that stands in the open spine
+# is moved first into the nearest island, or to the nearest strip's edge,
+# since the legalizer searches far too long for a place beyond its reach.
+proc spine_islands {} {
+  set block [ord::get_db_block]
+  set south [[[$block findInst u_bank2] getBBox] yMax]
+  set north [[[$block findInst u_bank0] getBBox] yMin]
+  set islands {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $south && [$box yMax] <= $north} {
+      set key [list [$box xMin] [$box xMax]]
+      if {![dict exists $islands $key]} {
+        dict set islands $key [list [$box yMin] [$box yMax]]
+      } else {
+        lassign [dict get $islands $key] bottom top
+        dict set islands $key [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}]]
+      }
+    }
+  }
+  return [list $south $north $islands]
+}
+
+proc clear_spine {} {
+  set block [ord::get_db_block]
+  lassign [spine_islands] south north islands
+  set west [[[$block findInst u_bank0] getBBox] xMin]
+  set east [[[$block findInst u_bank1] getBBox] xMax]
+  set edge [ord::microns_to_dbu 1]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$y < $south || $y >= $north || $x < $west || $x >= $east} {
+      continue
+    }
+    set inside 0
+    set best_distance [expr {min($x - $west, $east - $x)}]
+    set best [list [expr {$x - $west < $east - $x ? $west - $edge - [$box getDX] : $east + $edge}] $y]
+    dict for {span rows} $islands {
+      lassign $span left right
+      lassign $rows bottom top
+      if {$x >= $left && $x + [$box getDX] <= $right && $y >= $bottom && $y + [$box getDY] <= $top} {
+        set inside 1
+        break
+      }
+      set new_x [expr {min(max($x, $left), $right - [$box getDX])}]
+      set new_y [expr {min(max($y, $bottom), $top - [$box getDY])}]
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $new_x $new_y]
+      }
+    }
+    if {!$inside} {
+      $inst setLocation {*}$best
+      incr moved
+    }
+  }
+  utl::info FLW 230 "$moved cells moved out of the open spine."
+}
+
+rename detailed_placement stock_detailed_placement
+proc detailed_placement {args} {
+  clear_spine
+  stock_detailed_placement {*}$args
+}
+
 # Parasitic estimates
 proc set_top_wire_rc {} {
   source $::platform_dir/setRC.tcl
