@@ -198,6 +198,15 @@ foreach row [$block getRows] {
       $orient HORIZONTAL [expr {$right_site - $left_site}] $site_width
   }
 }
+# The blockages below follow the island rows' real edges.
+set island_rows_y {}
+foreach row [$block getRows] {
+  if {[string match *_island* [$row getName]]} {
+    lappend island_rows_y [[$row getBBox] yMin] [[$row getBBox] yMax]
+  }
+}
+set island_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}$island_rows_y]]
+set island_top [ord::dbu_to_microns [tcl::mathfunc::max {*}$island_rows_y]]
 utl::report [format "Spine: %d rows replaced by %d islands of %d rows, %.1f um wide" \
   $spine_rows [llength $islands] $island_rows $island_width]
 

@@ -47,10 +47,11 @@ proc view_insertion_delay {file} {
 }
 
 # Legalization
-# Outside its islands the spine has no rows, and the resizer still puts
-# repeaters on the long nets there. Each cell that stands in the open spine
-# is moved first into the nearest island, or to the nearest strip's edge,
-# since the legalizer searches far too long for a place beyond its reach.
+# The spine has rows only in its islands, and the banks none at all, but the
+# resizer still puts repeaters on the long nets over them. Each cell that
+# stands over the bank cluster outside an island is moved first into the
+# nearest island, or to the nearest strip's edge, since the legalizer gives
+# up on cells beyond its reach of 27 um.
 proc spine_islands {} {
   set block [ord::get_db_block]
   set south [[[$block findInst u_bank2] getBBox] yMax]
@@ -76,42 +77,94 @@ proc clear_spine {} {
   lassign [spine_islands] south north islands
   set west [[[$block findInst u_bank0] getBBox] xMin]
   set east [[[$block findInst u_bank1] getBBox] xMax]
+  set bottom_edge [[[$block findInst u_bank2] getBBox] yMin]
+  set top_edge [[[$block findInst u_bank0] getBBox] yMax]
   set edge [ord::microns_to_dbu 1]
-  set moved 0
+
+  # An island takes cells up to half its area, the rest go to the strips.
+  set free {}
+  dict for {span rows} $islands {
+    lassign $span left right
+    lassign $rows bottom top
+    dict set free $span [expr {0.5 * ($right - $left) * double($top - $bottom)}]
+  }
+  set movers {}
+  set residents {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
       continue
     }
     set box [$inst getBBox]
     set x [$box xMin]
     set y [$box yMin]
-    if {$y < $south || $y >= $north || $x < $west || $x >= $east} {
+    if {$y < $bottom_edge || $y >= $top_edge || $x < $west || $x >= $east} {
       continue
     }
-    set inside 0
-    set best_distance [expr {min($x - $west, $east - $x)}]
-    set best [list [expr {$x - $west < $east - $x ? $west - $edge - [$box getDX] : $east + $edge}] $y]
+    set area [expr {[$box getDX] * double([$box getDY])}]
+    set home ""
     dict for {span rows} $islands {
       lassign $span left right
       lassign $rows bottom top
       if {$x >= $left && $x + [$box getDX] <= $right && $y >= $bottom && $y + [$box getDY] <= $top} {
-        set inside 1
+        set home $span
         break
       }
+    }
+    if {$home ne ""} {
+      dict set free $home [expr {[dict get $free $home] - $area}]
+      dict lappend residents $home [list $area $inst]
+    } elseif {![$inst isFixed]} {
+      lappend movers $inst
+    }
+  }
+
+  # An island that the resizer has already overfilled gives up its
+  # largest cells first.
+  dict for {span cells} $residents {
+    foreach cell [lsort -real -decreasing -index 0 $cells] {
+      if {[dict get $free $span] >= 0} {
+        break
+      }
+      lassign $cell area inst
+      if {[$inst isFixed] || [string match clock_* [$inst getName]]} {
+        continue
+      }
+      dict set free $span [expr {[dict get $free $span] + $area}]
+      lappend movers $inst
+    }
+  }
+
+  set moved 0
+  foreach inst $movers {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set area [expr {[$box getDX] * double([$box getDY])}]
+    set best_distance [expr {min($x - $west, $east - $x)}]
+    set best [list [expr {$x - $west < $east - $x ? $west - $edge - [$box getDX] : $east + $edge}] $y]
+    set best_span ""
+    dict for {span rows} $islands {
+      if {[dict get $free $span] < $area} {
+        continue
+      }
+      lassign $span left right
+      lassign $rows bottom top
       set new_x [expr {min(max($x, $left), $right - [$box getDX])}]
       set new_y [expr {min(max($y, $bottom), $top - [$box getDY])}]
       set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
         set best [list $new_x $new_y]
+        set best_span $span
       }
     }
-    if {!$inside} {
-      $inst setLocation {*}$best
-      incr moved
+    if {$best_span ne ""} {
+      dict set free $best_span [expr {[dict get $free $best_span] - $area}]
     }
+    $inst setLocation {*}$best
+    incr moved
   }
-  utl::info FLW 230 "$moved cells moved out of the open spine."
+  utl::info FLW 230 "$moved cells moved off the bank cluster."
 }
 
 rename detailed_placement stock_detailed_placement
