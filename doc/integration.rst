@@ -2,60 +2,216 @@ Anole-LWAFTR integration notes
 ==============================
 
 The slice is delivered as one hard block, ``lwaftr_top``, which the chip
-places once per packet pipeline. It is a square of 361.8 um, which
-contains four placements of the bank partition ``lwaftr_bank`` and four
-SRAMs of its own. It runs on one clock and one synchronous reset, talks to
-the packet parser, the encapsulation stage and the CPU port over registered
-ports, and takes its supply from the chip's bump array through its own M8
-and M9 straps. The outline and the pin positions below are those of the
-placed top of run ``top-place-bank-views``. The floorplan script derives
-them from the bank's abstract, so they can still move with the bank. No run
-has signed off yet, so every power and timing figure is an estimate. The
-top floorplan document gives the derivation.
+places once per packet pipeline. It contains four placements of the bank
+partition ``lwaftr_bank`` and four SRAMs of its own. It runs on one clock
+and one synchronous reset, talks to the packet parser, the encapsulation
+stage and the CPU port over registered ports, and takes its supply from
+the chip's bump array through its own M9 straps.
 
-What the slice needs from the chip
-----------------------------------
+The outline and the pin positions below are those of the floorplan of run
+``top-spine-islands``. ``flow/top/floorplan.tcl`` computes them from the
+bank's abstract, so they move if the bank's outline changes, and the first
+routed run of this floorplan will confirm them. No level is signed off
+yet, so every power and timing figure here is an estimate.
 
-Clock
-~~~~~
+Outline
+-------
 
-``clk`` runs at 1.0 GHz in function and 100 MHz in scan shift, and is the
-only clock. The pin is on the west edge, on the centre line of the spine
-between the two rows of banks, at y = 180.83 um. The port budgets assume
-that the pin is driven like a ``BUFx4_ASAP7_75t_R``. The slice builds its
-own tree along the spine and balances the banks and its own flops inside the
-block, so the chip sees one clock sink whose insertion delay comes from the
-slice's Liberty view.
+The die is a square of 363.96 um (132,467 um2). The four banks stand in a
+2 x 2 cluster with their port edges facing a 10 um spine between the two
+rows, a west strip holds the request side and an east strip the result
+side, the update engine and the shadow SRAMs. The top floorplan document
+derives these sizes.
 
-Reset
-~~~~~
+.. list-table:: Outline, floorplan of run ``top-spine-islands``
+   :header-rows: 1
 
-``rst_n`` is active low and synchronous to ``clk``. The slice has no
-synchronizer of its own, so the chip synchronizes the reset beside the CPU
-port and brings it to the slice with the configuration port's budget of
-550 ps. A reset of one cycle is enough. After the reset ends the slice
-clears its tables for 2,048 cycles and keeps its readies low until then.
-The slice has one clock domain, so a reset always covers all of it. What
-the ports do around a reset is given in the interface document (section
-"Reset").
+   * - region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 363.96
+     - 0 to 363.96
+   * - core (one row of margin all round)
+     - 0.27 to 363.69
+     - 0.27 to 363.69
+   * - west strip
+     - 0.27 to 37.97
+     - full height
+   * - bank cluster
+     - 37.97 to 313.70
+     - 0.27 to 363.43
+   * - spine
+     - 37.97 to 313.70
+     - 176.85 to 186.85
+   * - east strip
+     - 313.70 to 363.69
+     - full height
 
-Scan
-~~~~
+The abstract (``lwaftr_top.lef``) blocks every layer that the slice
+occupies over its whole outline, and its pins sit on the die edge.
 
-The slice has 16 scan chains and a scan enable, which the chip's test
-controller drives. Each chain passes through the top's own flops and two
-chains of one bank. ``scan_en`` must be held at 0 in function, and shift
-runs at up to 100 MHz. The chains invert from flop to flop, because the
-kit's scan flop has only an inverted output. The order and length of each
-chain come from the scan report of the final run (planned).
+Pins
+----
 
-Power
-~~~~~
+Positions are the centres of the pins, measured from the south-west corner
+of the die: y on the west and east edges, x on the south edge. Each group
+is placed in the order given, starting at the first position. The
+"outside" column is the chip's share of each port's budget, counted from
+the mean clock arrival at the slice's port registers. Every minimum delay
+is 0 ps.
 
-The slice has one supply, ``VDD``, and ground, ``VSS``. The estimate at
-full rate is about 200 mW, most of it (168 mW) in the 36 SRAMs. The table
-SRAMs run at full rate, because the lookups of every cycle read all slots
-of their buckets in every bank.
+.. list-table:: Signal pins, floorplan of run ``top-spine-islands``
+   :header-rows: 1
+   :widths: 30 10 8 22 8 10 12
+
+   * - ports, in placement order
+     - edge
+     - layer
+     - position (um)
+     - pitch (um)
+     - outside
+     - driver, load
+   * - ``clk``
+     - west
+     - M4
+     - 181.836, the spine's centre line
+     - –
+     - clock pin
+     - BUFx4_ASAP7_75t_R
+   * - ``us_req_valid``, ``us_req_ready``, ``us_req_ip4_src``,
+       ``us_req_port``, ``us_req_tag``, ``us_req_ip6_src``
+     - west
+     - M4
+     - 185.868 up to 278.508
+     - 0.48
+     - 400 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - ``ds_req_valid``, ``ds_req_ready``, ``ds_req_ip4_dst``,
+       ``ds_req_port``, ``ds_req_tag``
+     - west
+     - M4
+     - 177.852 down to 146.652
+     - 0.48
+     - 400 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - west
+     - M4
+     - 291.852 up to 298.572
+     - 0.96
+     - 40% of the period
+     - BUFx4_ASAP7_75t_R
+   * - ``scan_en``, ``scan_in[8]`` to ``scan_in[15]``
+     - west
+     - M4
+     - 121.836 down to 114.156
+     - 0.96
+     - 40% of the period
+     - BUFx4_ASAP7_75t_R
+   * - ``us_vdt_valid``, ``us_vdt_code``, ``us_vdt_tag``,
+       ``ds_res_valid``, ``ds_res_hit``, ``ds_res_tag``, ``ds_res_b4``
+     - east
+     - M6
+     - 150.160 up to 213.136
+     - 0.384
+     - 450 ps
+     - 20 fF
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - east
+     - M6
+     - 231.824 up to 238.544
+     - 0.96
+     - 40% of the period
+     - 10 fF
+   * - ``scan_out[8]`` to ``scan_out[15]``
+     - east
+     - M6
+     - 131.856 down to 125.136
+     - 0.96
+     - 40% of the period
+     - 10 fF
+   * - ``rst_n``, ``cfg_in_ready``, ``cfg_in_valid``, ``cfg_in_last``,
+       ``cfg_in_data``
+     - south
+     - M7
+     - 315.216 east to 336.656
+     - 0.32
+     - 550 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+   * - ``cfg_out_valid``, ``cfg_out_ready``, ``cfg_out_last``,
+       ``cfg_out_data``
+     - south
+     - M7
+     - 336.976 east to 358.096
+     - 0.32
+     - 550 ps
+     - BUFx4_ASAP7_75t_R, 10 fF
+
+Buses are placed from bit 0. The request pins start 4 um from the spine's
+centre line with their valid, ready and key fields nearest to it, and the
+results are centred on it. The east pins use M6 because the shadow SRAMs
+block M1 to M4 up to the east edge, and the south pins use M7 to keep
+clear of the M5 straps below the east strip.
+
+Every output comes straight from a flop. The verdict and result ports have
+no ready and carry one answer 11 edges after each accepted request, so the
+encapsulation stage must take one answer per cycle in each direction.
+
+Routing over the slice
+----------------------
+
+The slice uses every metal layer of the kit inside its outline. Its
+signals stop at M7 (the banks route on M1 to M5 and the top over them on
+M6 and M7), and M8 and M9 carry its power straps. The chip therefore
+routes no signal and no supply of its own over the slice. It reaches the
+signal pins at the die edge on the layers of the table above, and the
+supply only through the bumps over the M9 straps.
+
+Supply
+------
+
+The slice has one supply, ``VDD``, and ground, ``VSS``. Its supply pins
+are its M9 straps, which run north to south over the whole die, 1.6 um
+wide at a pitch of 10 um for each net. The ``VDD`` straps lie at
+x = 5.97 + 10i um (36 straps, to 355.97 um) and the ``VSS`` straps at
+x = 2.77 + 10i um (37 straps, to 362.77 um). M8 straps of the same width
+and pitch run east to west below them, and via stacks take the supply down
+to the top's M5 straps, the banks' M5 supply pins and the M5 grids over
+the top's own SRAMs.
+
+The static IR drop check of the top models the chip's bumps as one
+lattice per rail, each of 7 x 7 bumps at a pitch of 50 um, the two
+lattices offset by about 25 um in both axes (``[power]`` in the top's
+sign-off configuration). A bump is a 16 um pad, fed at three points 6 um
+apart on the M9 strap of its rail under it:
+
+.. list-table:: Bump lattice assumed for IR drop
+   :header-rows: 1
+
+   * - rail
+     - bump centres x (um)
+     - bump centres y (um)
+     - feed points
+   * - ``VDD``
+     - 25.97 + 50i, i = 0 to 6
+     - 25 + 50j, j = 0 to 6
+     - y - 6, y and y + 6 on the strap at x
+   * - ``VSS``
+     - 52.77 + 50i, i = 0 to 6
+     - 50 + 50j, j = 0 to 6
+     - y - 6, y and y + 6 on the strap at x
+
+In x each lattice point sits on a strap of its own rail. The check must be
+run again with the chip's real bump positions, and the drop in the chip's
+package and bumps is outside the slice's 3% per rail. That 3% is split as
+2.0% for the top's grid and 1.0% for the banks'. The bank's share is met
+with 0.289% on ``VDD`` and 0.333% on ``VSS`` (run ``bank-port-delay``),
+and the top's drop has not been measured yet (run ``top-signoff``).
+
+The estimate at full rate is about 200 mW, most of it (168 mW) in the 36
+SRAMs. The table SRAMs run at full rate, because the lookups of every
+cycle read all slots of their buckets in every bank.
 
 .. list-table:: Power by level (estimated)
    :header-rows: 1
@@ -73,89 +229,157 @@ of their buckets in every bank.
      - about 200 mW
      - about 290 mA
 
-The density is about 1.5 W/mm2 over the slice and 1.9 W/mm2 over the
-banks. The static drop from the bumps to any cell is held to 3% per rail,
-split as 2.0% for the top's grid and 1.0% for the banks'. The slice's IR
-check models the chip's bumps as each rail on a 50 um lattice, offset by
-25 um from the other rail's, with 16 um pads over the M9 straps. That is
-about 49 bumps per rail over the slice, about 6 mA each. The check must be
-run again with the chip's real bump positions, and the drop in the chip's
-package and bumps is outside the 3%.
+That is about 1.5 W/mm2 over the slice and 1.9 W/mm2 over the banks, and
+about 6 mA for each of the 49 bumps of a rail.
 
-Routing layers
-~~~~~~~~~~~~~~
-
-Inside its outline the slice uses every metal layer. M1 to M7 carry its
-signals and M8 and M9 its power straps, so the chip routes no signal over
-the slice. The bumps above the slice feed its M9 straps directly. The banks
-use M1 to M5 only, and the top routes over them on M6 and M7.
-
-Ports
+Clock
 -----
 
-Port budgets count from the mean clock arrival at the slice's port
-registers. The chip side has the "outside" figure, and every minimum delay
-is 0 ps. Positions are the pins' centres in run ``top-place-bank-views``,
-measured from the south-west corner of the die, as y on the west and east
-edges and as x on the south edge. The first routed run will confirm them.
+``clk`` is the only clock. It runs at 1.0 GHz in function and 100 MHz in
+scan shift, and the pin is on the west edge at the spine's centre line.
+The port budgets assume that the pin is driven like a
+``BUFx4_ASAP7_75t_R``. The slice builds its own tree, a trunk along the
+spine with buffers at each bank column's clock pins, and balances its own
+flops to the banks' insertion inside the block. The chip therefore sees
+one clock sink.
 
-.. list-table::
+The chip's tree must deliver ``clk`` to the pin early by the slice's
+insertion delay, so that the mean arrival at the slice's port registers
+lines up with the clock of the parser, the encapsulation stage and the CPU
+port. Any skew left between them comes out of the outside share of each
+port's budget. Because every minimum delay is 0 ps, a neighbour whose
+clock arrives earlier than that mean must cover the difference with its own
+clock-to-output and wire delay, or the slice's port registers miss hold.
+Inside the slice, sign-off holds the port registers within 50 ps of their
+mean arrival.
+
+.. list-table:: Clock figures
    :header-rows: 1
 
-   * - ports
-     - edge, layer
-     - position (um)
-     - outside
-     - driver, load
-   * - ``clk``
-     - west, M4
-     - 180.83, on the spine's centre line
-     - clock pin
-     - BUFx4_ASAP7_75t_R
-   * - ``us_req_*`` (with ``us_req_ready``)
-     - west, M4
-     - 184.86 to 277.50
-     - 400 ps
-     - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``ds_req_*`` (with ``ds_req_ready``)
-     - west, M4
-     - 145.64 to 176.84
-     - 400 ps
-     - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``us_vdt_*``, ``ds_res_*``
-     - east, M6
-     - 149.20 to 212.18
-     - 450 ps
-     - 20 fF
-   * - ``cfg_in_*``, ``cfg_out_*``, ``rst_n``
-     - south, M7
-     - 313.04 to 355.92
-     - 550 ps
-     - BUFx4_ASAP7_75t_R, 10 fF
-   * - ``scan_in[7:0]``
-     - west, M4
-     - 290.84 to 297.56
-     - 40% of the period
-     - BUFx4_ASAP7_75t_R
-   * - ``scan_en``, ``scan_in[15:8]``
-     - west, M4
-     - 113.15 to 120.83
-     - 40% of the period
-     - BUFx4_ASAP7_75t_R
-   * - ``scan_out[7:0]``
-     - east, M6
-     - 230.86 to 237.58
-     - 40% of the period
-     - 10 fF
-   * - ``scan_out[15:8]``
-     - east, M6
-     - 124.11 to 130.83
-     - 40% of the period
-     - 10 fF
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - slice insertion, ``clk`` pin to the mean of the port registers
+     - from the next routed top run
+     - from the next routed top run
+     - from the next routed top run
+     - –
+   * - spread of the slice's port registers about that mean
+     - from the next routed top run (at most 50 ps)
+     - –
+     - from the next routed top run (at most 50 ps)
+     - –
+   * - bank clock tree path, the bank's ``clk`` pin to its flops,
+       earliest to latest
+     - 217.8 to 281.0 ps
+     - 162.3 to 222.3 ps
+     - 130.5 to 188.2 ps
+     - ``bank-port-delay``
 
-Every output comes straight from a flop. The verdict and result ports have
-no ready and carry one answer 11 edges after each accepted request, so the
-encapsulation stage must take one answer per cycle in each direction.
+The slice's figures will come from the sign-off of the routed top and
+from the Liberty model that the hand-off views write from it. The last routed top (run
+``top-signoff``) predates the present floorplan and clock tree, so its
+figures are not given here.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. The slice has no
+synchronizer of its own, so the chip synchronizes the reset beside the CPU
+port and brings it to the slice with the configuration port's budget of
+550 ps. A reset of one cycle is enough. The slice has one clock domain, so
+a reset always covers all of it.
+
+The three readies (``us_req_ready``, ``ds_req_ready`` and
+``cfg_in_ready``) fall at the first edge that samples ``rst_n`` low, and
+every request, beat and response in flight is dropped. After the reset
+ends, the banks clear their SRAMs in 256 cycles and the engine clears the
+shadow in 2,048 cycles, and the readies stay low until both have ended,
+however short the reset was. The testbench requires them to rise within
+64 cycles after those 2,048. The rules, the open batch and the status
+counters are cleared as well, and the prefix table is not (see After
+power-up). The interface document (section "Reset") gives the exact
+edges.
+
+Scan
+----
+
+The slice has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, and
+a scan enable, which the chip's test controller drives. Every flop is a
+scan flop and every clock gate is open while ``scan_en`` is high. The SRAM
+chip enables are held off in shift, so shifting never writes a macro.
+Each top chain passes through the top's own flops and through two chains
+of one bank: top chain i runs through chains 2j and 2j + 1 of bank i / 4,
+with j = i mod 4. The kit's scan flop has only an inverted output, so the
+chains invert from flop to flop, and the chip's pattern tools must take the
+polarity from the netlist.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops in a chain
+     - run
+   * - bank
+     - 8
+     - 284 or 285
+     - ``bank-clock-trunks``
+   * - slice
+     - 16, through 32 bank chains
+     - 1,033 to 1,036
+     - ``top-signoff`` (``make scan-flush-top``)
+
+The slice's chains are those of the last routed top. The new floorplan
+restitches the top's flops, so its lengths will be measured again on the
+next routed top run.
+
+Shift runs at up to 100 MHz (a 10 ns period). The scan ports have 40% of
+the period outside the slice, 4 ns at 100 MHz, with minimum delays of
+0 ps, and ``scan_out`` is driven straight from the last flop of each chain
+through a buffer. At 100 MHz a full load of the longest chain takes
+1,036 cycles, about 10.4 us. ``scan_en`` is a constant in the constraints of
+each mode (0 in function, 1 in shift), so no path from it is timed. The
+test controller must therefore change it only while the clock is stopped,
+or a whole shift period before the next edge, and hold it at 0 in
+function.
+
+Configuration port
+------------------
+
+The configuration port carries packets of 64-bit beats, with valid and
+ready in both directions (``cfg_in_*`` into the slice, ``cfg_out_*`` back
+to the CPU port) and a last flag on the final beat of each packet. Every
+command gets exactly one response packet, in command order. The port
+has the 550 ps budget in both directions, since it faces the far CPU port.
+The receiver holds one complete packet while the engine runs the command
+before it, and ``cfg_in_ready`` falls when that room is full, as well as
+during reset and the clear. A response beat holds still until
+``cfg_out_ready`` takes it, so the CPU port may apply back pressure at any
+time, and no further command starts while a response waits. The opcodes, fields and status codes are in the
+interface document (section "Configuration packets"), and the sequence
+below gives the order in which software loads the tables.
+
+Estimates
+---------
+
+The kit's SRAM and register file models come with typical views only, so
+sign-off gives their cell delays a 10% derate in both directions. These
+figures rest on those views and are estimates:
+
+* every timing figure through an SRAM, among them the bank's own stages
+  (T2 and T3 read the SRAMs) and therefore the bank's Liberty views, which
+  the top reads for each bank
+* the slice's power and IR drop, which take the statement of work's
+  estimated SRAM powers (5 mW per 256x128, 3 mW per 2048x39 and 1 mW per
+  64x64 at full rate)
+* the bump currents above, which follow from that power
+
+The figures of runs ``top-signoff`` and ``bank-signoff`` in the sections
+below come from layouts older than the present floorplan. They show what
+each check measures and are not the slice's.
 
 Hand-off views
 --------------
