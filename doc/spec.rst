@@ -11,10 +11,8 @@ The slice is hardened at two levels. The bank partition ``lwaftr_bank``
 holds a quarter of the table in eight SRAMs and is placed four times
 (``u_bank0`` to ``u_bank3``). The top ``lwaftr_top`` holds everything else
 and four SRAMs of its own, so the slice places 4 x 8 + 2 + 2 = 36 macros.
-The first runs of the top used a provisional bank abstract and an
-incomplete engine, so every size, delay and power in this document is
-planned or estimated unless it names the run in ``runs/`` that measured
-it.
+Every size, delay and power in this document is planned or estimated
+unless it names the run in ``runs/`` that measured it.
 
 Structure
 ---------
@@ -69,6 +67,44 @@ Structure
 
 The sizes, field positions, codes and opcodes common to these modules are
 in the package ``lwaftr_pkg``, and the hash matrices in ``lwaftr_h3_pkg``.
+
+Size
+~~~~
+
+The first plan put the slice at about 96,000 cells, 20,000 for each bank
+and 16,000 for the top. Synthesis gives about 67,500:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - run
+   * - bank, each of four
+     - about 20,000
+     - 10,124
+     - ``bank-band-pins``
+   * - top
+     - about 16,000
+     - 26,975
+     - ``top-place-bank-views``
+   * - slice
+     - about 96,000
+     - 67,471 (4 x 10,124 + 26,975)
+     -
+
+The bank came out at half its estimate. Its logic is mostly the 16 SEC-DED
+syndrome and correction blocks and the capture registers (run
+``bank-synth``). The top came out larger, mostly in its two rule sets
+(1,536 flops), the IPv6 delay line and the engine. The top's count is that
+of the synthesis before ``synth -nofsm -nordff``, which took its flops from
+7,447 to 7,429 (run ``logic-synth-rtl``).
+
+The size is set by ``SLOTS`` = 4, and the 36 macros fix that value. With
+five slots each bank would need ten SRAMs and the shadow a third 2048x39,
+45 macros in all. ``SLOTS`` therefore stays 4, and no logic is added to
+reach the planned count.
 
 Pipeline
 --------
@@ -169,7 +205,7 @@ correction and compare together need about 1,030 ps against the 970 ps
 that the cycle leaves after uncertainty, so we measure the crossings in the
 placed trial of the bank before anything is added (see Risks).
 
-.. list-table:: Stage estimates at SS, 0.63 V, 100 C (not yet timed)
+.. list-table:: Stage estimates at SS, 0.63 V, 100 C (first estimates)
    :header-rows: 1
 
    * - path
@@ -192,6 +228,13 @@ The SRAM figure rests on the macro's typical-only view (218 ps from clock
 to read data, 240 ps with the 10% derate), so it is an estimate until the
 first run with real parasitics. The crossing figures assume repeated M6
 wire at the platform's estimate of 11.9 ohm/um and 0.18 fF/um.
+
+The routed bank of run ``bank-port-delay`` times its own stages, T1 to T5,
+with extracted parasitics. They meet setup at SS with +0.9 ps and hold at
+FF with +3.1 ps, so T3 and T4 stay apart. The SRAM delays in that timing
+still come from the typical-only view with its derate, so these figures
+are estimates too. The crossings are timed only across both levels (see
+Flat timing).
 
 Tables
 ------
@@ -535,8 +578,8 @@ specification sets for die cost, and from the SRAM height.
 The height is fixed by the SRAMs, so the channel width is what is left
 for the area, and 25,060 / 176 = 142.4 um gives channels of about 38 um.
 
-Current bank outline
-~~~~~~~~~~~~~~~~~~~~
+Bank outline as built
+~~~~~~~~~~~~~~~~~~~~~
 
 The placed trials of the bank changed two of these figures. In the first
 (run ``bank-crossings``) about 310 nets crossed between the replicas,
@@ -548,15 +591,17 @@ own result bus, and the top's merge undoes the swap with the held
 ``wr_swap`` (interface document, section "Bank partition ports"). That
 brought the crossings down to 186 nets, mostly the write bus, and the band
 back to the planned 8 um (run ``bank-band-pins``). The band keeps a buffer
-per replica for each write bit at the foot of its channel, and no pins and
-no rows below the middle columns.
+per replica for each write bit at the foot of its channel. Below the middle
+columns it has only the clock, reset, scan enable and two chains' scan
+pins, and no rows except the lowest, which runs through to join the two
+halves of the supply grid and takes no cells (run ``bank-grid-row``).
 
 The logic also came out smaller than the first estimate (10,124 cells and
 1,377 um2 after synthesis), so the outline is no longer set by
 utilization. The height is fixed by the SRAM stack and the band, and the
 aspect limit of 1.3 then sets the narrowest width.
 
-.. list-table:: Current bank outline (run ``bank-band-pins``)
+.. list-table:: Bank outline as built (runs ``bank-band-pins`` and ``bank-port-delay``)
    :header-rows: 1
 
    * - item
@@ -584,17 +629,57 @@ aspect limit of 1.3 then sets the narrowest width.
    * - utilization at placement
      - (2,088 um2 of cells and taps + 11,236 um2 of SRAMs) / 23,917 um2
      - 55.7%
+   * - utilization, routed
+     - with the clock tree and 166 hold buffers (run ``bank-port-delay``)
+     - 56.3%
 
 The two SRAMs of a column stand one M4 pitch (0.048 um) apart, because
 abutted stacks left a spacing error at every joint, so the band is 7.99 um
-and still holds 22 rows. The placed bank has 11,859 cells and 3,288 taps,
-18.8% of the cells SLVT. At SS it meets setup with +54.9 ps and TNS 0 and
-hold with +24.1 ps, estimates with ideal clocks and typical-only SRAM
-views. Global routing with the kit's layer adjustment of 0.25 has no
-overflow. A scratch detailed route without a clock tree left 54 errors, 13
-of them on the ideal clock net and 34 at the west mouth of the crossing
-strip, which is the last crowded spot of the band. Clock tree and hold
-buffers will add about one point of utilization.
+and still holds 22 rows.
+
+The routed bank of run ``bank-port-delay`` has one clock trunk at the foot
+of each channel, scan chains ordered by clock gate and a delay cell on
+every input port (bank floorplan document). That leaves 166 hold buffers,
+15 of them in the band, where run ``bank-grid-row`` had 824 and 238. Global
+routing at the kit's layer adjustment of 0.25 has no overflow, and the
+detailed route leaves 3 markers, all on one SRAM pin
+(``u_dn.g_sram[0].u_sram.read_data[4]`` at x 84.6, y 17.1 um) and none in
+the band. Its sign-off figures are:
+
+.. list-table:: Routed bank, sign-off of run ``bank-port-delay``
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup at SS
+     - +0.9 ps
+     - 0
+   * - hold at FF
+     - +3.1 ps
+     - 0
+   * - port skew at SS
+     - 24.2 ps
+     - 50 ps
+   * - clock slew at TT
+     - 47.0 ps
+     - 60 ps
+   * - static IR drop
+     - 0.289% on VDD, 0.333% on VSS
+     - 1.0%
+   * - LVS shorts, DRC markers beyond a stock block's classes
+     - 0, 0
+     - 0
+   * - router markers
+     - 3
+     - 0 (listed as pending)
+   * - clock tree path, earliest to latest
+     - 217.8 to 281.0 ps at SS, 130.5 to 188.2 ps at FF
+     - –
+
+Timing rests on the SRAMs' typical-only views, so it is an estimate. Hold
+at FF keeps 3.1 ps, less than the 4 to 6 ps that flat timing may take from
+a block's hold.
 
 Bank pins
 ~~~~~~~~~
@@ -655,12 +740,12 @@ Diffusion Framework for Simultaneous VLSI Placement Beyond Sequential
 Paradigms, abstract).
 
 The first outline gave 38 um from the area. The aspect limit now holds
-the channels at 34.48 um, and global routing of the placed bank has no
-overflow at the pin edges (run ``bank-band-pins``). Their congestion is
+the channels at 34.48 um, and global routing has no overflow at the pin
+edges (runs ``bank-band-pins`` and ``bank-port-delay``). Their congestion is
 read in every bank run. Each micron added to a channel costs 4 um of top
-width. The square top has 15.5 um of width beyond the 20 um minimum of the
-west strip (see Top), so the channels could widen by up to about 3.9 um
-each before the die grows. That width now sits in the west strip, whose
+width. In the floorplan of run ``top-spine-islands`` the west strip is
+37.69 um wide, 17.69 um beyond its 20 um minimum, so the channels could
+widen by up to about 4.4 um each before the die grows. That width now sits in the west strip, whose
 logic missed the clock at 20 um (run ``top-place-west-strip``), so wider
 channels would cost the top's timing as well as the bank's utilization.
 
@@ -867,7 +952,9 @@ horizontal strap lands only on the rails directly below it.
    * - bank
      - M1 and M2 rails, vertical M5 straps that take vias from the rails
        and cross the SRAMs' M4 supply pins. The M5 straps are the bank's
-       supply pins.
+       supply pins. The lowest row runs whole through the crossing strip,
+       because its rails are all that joins the west and east halves of
+       the grid (run ``bank-grid-row``).
    * - top
      - M1 and M2 rails in the strips and the spine, vertical M5 straps
        there that take the rail vias, an M5 macro grid over the shadow
@@ -897,6 +984,12 @@ is a 16 um pad whose source points lie on the M9 straps under it. Read as
 one source point per bump, the same lattice gives about 3.1% at 1.8 W/mm2
 over the banks (estimated), over the top's share, so the pads are modelled
 with their width.
+
+The bank's drop, with ideal supplies at its M5 pins, is 0.289% on VDD and
+0.333% on VSS against its 1.0% (run ``bank-port-delay``). The top's drop
+has not been measured, because the workload that gives its activity failed
+on the final netlist of the first routed top (run ``top-signoff``), so the
+sum of the two shares is not known yet.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -938,10 +1031,11 @@ estimates, until the workload run gives the activity for a measured figure.
      -
      - about 200 mW
 
-Over the slice's 361.8 um square that is about 1.5 W/mm2. A bank draws
-about 46 mW on 23,991 um2 (135.864 x 176.58 um), or about 1.9 W/mm2, so
-the density peaks over the banks. The logic figures date
-from the first estimate of 20,000 cells per bank and are likely high.
+Over the slice's 363.96 um square (run ``top-spine-islands``) that is
+about 1.5 W/mm2. A bank draws about 46 mW on 23,991 um2 (135.864 x
+176.58 um), or about 1.9 W/mm2, so the density peaks over the banks. The
+logic figures date from the first estimate of 20,000 cells per bank,
+against the 10,124 that synthesis gives (see Size), and are likely high.
 
 Timing budgets
 --------------
@@ -1011,7 +1105,13 @@ extracted parasitics of that instance, and times both modes at the slow
 and the fast corner. Setup and hold must close in all four instances. We
 close the bank's own hold with a few picoseconds to spare, because flat
 timing sees each instance with the clock arrival that the top gives it.
-The script has not run yet.
+
+``make flat-timing`` has run once, on the layouts of runs ``top-signoff``
+and ``bank-signoff``, and failed in three of its four sessions. Setup in
+function mode missed by 479.8 ps on the write port from the top into
+``u_bank0``, and hold by 163.4 ps in both modes. Those layouts are older
+than the top's present floorplan and the bank of run ``bank-port-delay``,
+so flat timing is still open.
 
 Cells and layers
 ----------------
@@ -1025,6 +1125,12 @@ needs it. SLVT must stay at or below 25% of the cells at each level,
 counted separately for the bank and for the top. The paths that need it
 most are the SRAM read to T3 and the correction and compare stage, which
 lie in the bank, so the bank's share is the one to watch.
+
+The bank's synthesis gives 29.1% SLVT, and power recovery after timing
+repair in placement brings it to 18.7% (run ``bank-synth``). The routed
+levels are at 17.68% for the bank (run ``bank-signoff``) and 12.54% for the
+top after the ECO's 5,560 Vt swaps (``make targets`` in run
+``top-signoff``).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1061,14 +1167,15 @@ Risks
        bank needs a new floorplan and the slot fields grow to 3 bits.
      - The RTL is written for ``SLOTS`` with ``SLOT_W`` = clog2(``SLOTS``).
        A size of 5 is planned, with its own floorplan, only if the first
-       cell count calls for it. The bank floorplan document reports the
-       first bank synthesis well below its estimate, so 4 stays.
+       cell count calls for it. Synthesis gives 67,471 cells against the
+       96,000 planned (see Size), but five slots would need 45 macros
+       against the 36 that the specification sets, so 4 stays.
    * - Congestion at the SRAM pin edges. Four SRAMs of 267 pins face each
        channel, and the capture flops and syndrome trees crowd the same
        place, while the SLVT cap limits how much faster the logic can be
        made.
      - The channels are read in every bank run. They can widen by about
-       3.9 um each before the top grows, at the cost of the west strip
+       4.4 um each before the top grows, at the cost of the west strip
        (see Channel width).
    * - Bank utilization. The SRAM stack and the band set the bank's
        height, and the aspect limit its width, so the utilization can
@@ -1076,18 +1183,25 @@ Risks
      - The read halves that ``wr_swap`` exchanged made nearly half of the
        band's crossings and held it at 11 um (53.8%). Each replica now
        answers on its own bus and the merge undoes the swap, so the band
-       is back at 8 um and the placed bank at 55.7% (run
-       ``bank-band-pins``).
+       is back at 8 um, the placed bank at 55.7% (run
+       ``bank-band-pins``) and the routed bank at 56.3% (run
+       ``bank-port-delay``).
    * - Bank height. The die is twice the bank's height plus the spine.
-     - Any growth in height grows the die. The current bank makes the die
-       361.8 um, 1.8 um over the first outline (see Top).
+     - Any growth in height grows the die. With the current bank the die
+       is 363.96 um square (run ``top-spine-islands``), 3.96 um over the
+       first outline.
    * - Typical-only SRAM views. The macros' views exist only at the
        typical corner.
      - Their cell delays get a 10% derate in both directions, and every
        figure that rests on them is an estimate.
    * - A crossing that does not fit one cycle.
      - T3 and T4 merge inside the bank and a register goes on the
-       crossbar, as described under Bank access. By the present estimates
+       crossbar, as described under Bank access. By the first estimates
        the merged stage is about 60 ps over, while T4 and T5 together
-       (about 450 ps plus the slot select) would fit. The placed trial
-       decides which stage gives the cycle back.
+       (about 450 ps plus the slot select) would fit. No register has
+       been added. At the top's placement every crossing had at least
+       398 ps of slack (run ``top-place-bank-views``), and flat timing of
+       the first routed top missed by 479.8 ps on the write port into
+       ``u_bank0`` (run ``top-signoff``), on a layout that the present
+       floorplan replaces. The routed crossings of the present floorplan
+       decide.
