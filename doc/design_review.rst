@@ -11,8 +11,8 @@ is described at the end, and its fix is a check in the RTL.
 
 The last column names the testbench run (``+test=NAME``, described in the
 verification plan), the message model of the update protocol models (run
-by ``make model``) or the flow run that exercises the case. A run marked
-planned does not exist yet.
+by ``make model``) or the flow run that exercises the case. A row marked
+open names the check that covers it, which has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ planned does not exist yet.
        lost half is read again from the other copy. If both copies are
        lost the slot is written 00 and counted, so the settle always
        ends. A raw write to one replica (``wr_replica``) plants the error.
-     - ``ecc``
+     - ``ecc``, message model
    * - DR-5
      - A rule with a = 6 and k = 6 maps port 53 to PSID 3. Downstream
        packets to port 53 reach that subscriber and its upstream packets
@@ -83,7 +83,7 @@ planned does not exist yet.
      - Rules are held as a current and a staged set, chosen by the view
        stamped at U0, published by the commit and copied at the end of
        the settle.
-     - ``commit``
+     - ``commit``, pipeline model
    * - DR-7
      - M8 is horizontal like the M1 and M2 rails, so a stack from an M8
        strap lands only on the rails directly under it. Most rails in the
@@ -92,7 +92,8 @@ planned does not exist yet.
      - Vertical M5 straps in the top's logic areas take the rail vias,
        with stacks from M8 down to M5. The bank uses vertical M5 straps in
        the same way.
-     - grid and IR checks of the first full pass (planned)
+     - the sign-off grid check, which finds each level's grid in one piece
+       (runs ``bank-port-delay`` and ``top-signoff``)
    * - DR-8
      - A LOOKUP runs only downstream but dropped both readies, so an add
        without moves cost four upstream slots for two writes.
@@ -139,7 +140,9 @@ planned does not exist yet.
      - minor
      - Each bump is modelled as a 16 um pad whose source points lie on the
        M9 straps under it, and the top's straps are sized for about 1.5%.
-     - IR check of the first full pass (planned)
+     - open: the top's IR check, not measured yet because the workload
+       failed on the final netlist (run ``top-signoff``). The bank's share
+       is met with 0.289% and 0.333% (run ``bank-port-delay``).
    * - R2-1
      - A slot with an uncorrectable error in its interface ID but an
        intact key could still hit, and return a corrupt B4 address
@@ -186,7 +189,7 @@ planned does not exist yet.
        swap to stay unchanged from a READ's T0 to its T6.
      - ``make owncheck-pacing``, which fires the assertion with two READs
        10 cycles apart and passes at 11 and 32, and every bench run, in
-       which it stays silent
+       which it stays silent (run ``logic-read-swap``)
 
 Changes after the review
 ------------------------
