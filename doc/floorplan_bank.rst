@@ -57,10 +57,11 @@ controls, and the rest are the clear, reset and scan nets. Before the
 read halves stayed on their replica's bus, about 310 nets had to cross
 (run ``bank-crossings``). Three rules keep the crossings in the band:
 
-* The band below the middle columns has no rows, so it carries no cells,
-  rails or grid vias, and all of M2 to M4 is left to the crossings. Only
-  the clock, the reset, the scan enable and the pins of scan chains 3 and
-  4 lie below it.
+* The band below the middle columns has no rows apart from the lowest,
+  which runs through to join the two halves of the supply grid and is
+  blocked for cells (run ``bank-grid-row``). Above that row all of M2 to
+  M4 is left to the crossings. Only the clock, the reset, the scan enable
+  and the pins of scan chains 3 and 4 lie below the middle columns.
 * The port registers, and the logic between them and the replicas' own
   registers, are held to the rest of the band during placement (1,750
   cells, 258 um2). This takes in the write data gating, the address
@@ -123,8 +124,9 @@ eight SRAMs take 11,236 um2. At 56% utilization that would make a core of
 about 23,790 um2. The height is fixed by the SRAM stack and the band, and
 the aspect limit then sets the smallest width, 176.58 / 1.3 = 135.83 um,
 so 135.864 um (aspect 1.2997). The core is 135.864 x 176.04 = 23,917 um2,
-which is 0.5% above the figure for 56%, and the placed utilization is
-55.7%. Clock tree and hold buffers will add about one point.
+which is 0.5% above the figure for 56%. The placed utilization is 55.7%
+(run ``bank-band-pins``), and with the clock tree and its 166 hold buffers
+the routed bank is at 56.3% (run ``bank-port-delay``).
 
 Each micron of band costs about 0.8 points of utilization. The band went
 to 11 um in run ``bank-crossings``, when the read halves still crossed,
@@ -189,6 +191,12 @@ a VDD and VSS pair every 5.4 um, 0.072 um apart) take vias from the M2
 rails and run across the SRAMs, where they drop onto the SRAMs' M4 supply
 pins. The straps are the bank's supply pins, so the top reaches them from
 M6. Nothing of the grid lies above M5.
+
+The rails are the grid's only horizontal metal, so the lowest row runs
+whole through the crossing strip. Without it nothing joined the west and
+east halves, and the supplies of the four middle SRAMs were cut off (run
+``bank-signoff``, fixed in run ``bank-grid-row``). The static drop is 0.289% on VDD and 0.333% on VSS
+against the bank's 1.0% share (run ``bank-port-delay``).
 
 Scan
 ----
