@@ -266,10 +266,11 @@ mean arrival.
      - from the next routed top run
      - from the next routed top run
      - –
-   * - spread of the slice's port registers about that mean
-     - from the next routed top run (at most 50 ps)
-     - –
-     - from the next routed top run (at most 50 ps)
+   * - spread of the slice's port registers about that mean (at most
+       50 ps)
+     - from the next routed top run
+     - from the next routed top run
+     - from the next routed top run
      - –
    * - bank clock tree path, the bank's ``clk`` pin to its flops,
        earliest to latest
@@ -279,9 +280,9 @@ mean arrival.
      - ``bank-port-delay``
 
 The slice's figures will come from the sign-off of the routed top and
-from the Liberty model that the hand-off views write from it. The last routed top (run
-``top-signoff``) predates the present floorplan and clock tree, so its
-figures are not given here.
+from the Liberty model that the hand-off views write from it. The last
+routed top (run ``top-signoff``) predates the present floorplan and clock
+tree, so its figures are not given here.
 
 Reset
 -----
@@ -294,7 +295,8 @@ a reset always covers all of it.
 
 The three readies (``us_req_ready``, ``ds_req_ready`` and
 ``cfg_in_ready``) fall at the first edge that samples ``rst_n`` low, and
-every request, beat and response in flight is dropped. After the reset
+every request, beat and response in flight is dropped, apart from an answer
+already loaded at that edge. After the reset
 ends, the banks clear their SRAMs in 256 cycles and the engine clears the
 shadow in 2,048 cycles, and the readies stay low until both have ended,
 however short the reset was. The testbench requires them to rise within
@@ -358,9 +360,10 @@ The receiver holds one complete packet while the engine runs the command
 before it, and ``cfg_in_ready`` falls when that room is full, as well as
 during reset and the clear. A response beat holds still until
 ``cfg_out_ready`` takes it, so the CPU port may apply back pressure at any
-time, and no further command starts while a response waits. The opcodes, fields and status codes are in the
-interface document (section "Configuration packets"), and the sequence
-below gives the order in which software loads the tables.
+time, and no further command starts while a response waits. The opcodes,
+fields and status codes are in the interface document (section
+"Configuration packets"), and the sequence below gives the order in which
+software loads the tables.
 
 Estimates
 ---------
@@ -372,7 +375,7 @@ figures rest on those views and are estimates:
 * every timing figure through an SRAM, among them the bank's own stages
   (T2 and T3 read the SRAMs) and therefore the bank's Liberty views, which
   the top reads for each bank
-* the slice's power and IR drop, which take the statement of work's
+* the slice's power and IR drop, which take the specification's
   estimated SRAM powers (5 mW per 256x128, 3 mW per 2048x39 and 1 mW per
   64x64 at full rate)
 * the bump currents above, which follow from that power
