@@ -175,7 +175,8 @@ The slice has one supply, ``VDD``, and ground, ``VSS``. Its supply pins
 are its M9 straps, which run north to south over the whole die, 1.6 um
 wide at a pitch of 10 um for each net. The ``VDD`` straps lie at
 x = 5.97 + 10i um (36 straps, to 355.97 um) and the ``VSS`` straps at
-x = 2.77 + 10i um (37 straps, to 362.77 um). M8 straps of the same width
+x = 2.77 + 10i um (37 straps, to 362.77 um), in the floorplan of run
+``top-spine-islands``. M8 straps of the same width
 and pitch run east to west below them, and via stacks take the supply down
 to the top's M5 straps, the banks' M5 supply pins and the M5 grids over
 the top's own SRAMs.
