@@ -63,7 +63,7 @@ paths (run ``top-place-bank-views``).
 Each micron of bank height adds 2 um to the die. Each micron of bank width
 adds 2 um to the cluster, which the west strip gives up first, down to 20 um,
 and the die grows beyond that. With the current bank the west strip is
-15.5 um wider than that minimum.
+17.69 um wider than that minimum.
 
 Macros
 ------

@@ -755,8 +755,11 @@ Top
 The top is square. The four banks stand in a 2 x 2 cluster with 4 um
 between the columns. The north row (``u_bank0``, ``u_bank1``) is placed R0
 and the south row (``u_bank2``, ``u_bank3``) MX, so all four port edges
-face an 8 um spine between the rows. The crossbar runs along the spine on
-M6 over the banks' port edges, with drops on M7 and M5.
+face a 10 um spine between the rows. The spine is the banks' pin channel
+and holds no logic. The crossbar is wires from the strips' registers to the
+bank pins, with trunks on M6 over the banks' port edges and drops on M7 and
+M5. Rows stand only in five islands on the spine's centre line, for the
+clock buffers and repeaters (see the top floorplan document).
 
 A west strip holds the ingress, the rules, the port-set maps and the
 hashes, and feeds the spine's west end. It was planned at 20 um, but its
@@ -806,43 +809,42 @@ and added one row on every side, for a die of 360.72 um square. The
 floorplan script takes the bank's size from its abstract, so the outline
 follows the bank.
 
-.. list-table:: Top outline with the current bank (run ``top-place-bank-views``)
+.. list-table:: Top outline with the current bank (run ``top-spine-islands``)
    :header-rows: 1
 
    * - axis
      - derivation
      - value
    * - height
-     - 176.58 + 8 + 176.58
-     - 361.16 um
+     - 176.58 + 10 + 176.58
+     - 363.16 um
    * - width needed
      - 20 + 135.864 + 4 + 135.864 + 50
      - 345.73 um
    * - core
-     - the larger, rounded up to 1,338 rows of 0.27 um
-     - 361.26 um
+     - the larger, rounded up to 1,346 rows of 0.27 um
+     - 363.42 um
    * - outline
      - square, with one row of margin all round
-     - 361.8 x 361.8 um
+     - 363.96 x 363.96 um (132,467 um2, goal at most 133,000)
    * - west strip
      - the core less the cluster and the 50 um east strip
-     - 35.53 um
+     - 37.69 um
 
-The die is 1.8 um wider and taller than the first outline, which is 1.0%
-more area, because each bank is 0.58 um taller than planned and the core
-is rounded up to rows with one row of margin. The bank of run ``bank-crossings``, with its
-11 um band, had made the die 367.74 um square, so the return to the 8 um
-band saved 3.2% of the die. The top placed on this outline meets setup at
-SS with +8.0 ps (an estimate), and after a global route of ten rounds,
-which leaves 108 overflows, the estimate is -95.9 ps.
+The die is 3.96 um wider and taller than the first outline, which is 2.2%
+more area, because each bank is 0.58 um taller than planned, the spine was
+widened from 8 to 10 um to give the bank pins their channel (run
+``top-route`` left 28,495 route violations in the 8 um spine), and the core
+is rounded up to rows with one row of margin. The bank of run
+``bank-crossings``, with its 11 um band, had made the die 367.74 um square.
 
 Crossbar routes
 ~~~~~~~~~~~~~~~
 
 The table gives planned Manhattan distances, with the current bank, from
-the hash registers at the spine's west end (x = 35.8 um) and to the merge
-registers at the west side of the east strip (x = 311.5 um), for the middle
-of each bank's pin field, with 4 um from the spine's centre line to the
+the hash registers at the spine's west end (x = 38.0 um) and to the merge
+registers at the west side of the east strip (x = 313.7 um), for the middle
+of each bank's pin field, with 5 um from the spine's centre line to the
 bank's edge. The upstream field is about 30 um wide and the downstream
 field about 32 um, so their far pins add about 15 and 16 um. The south row
 mirrors the north row, so ``u_bank2`` matches ``u_bank0`` and ``u_bank3``
@@ -956,7 +958,7 @@ horizontal strap lands only on the rails directly below it.
        because its rails are all that joins the west and east halves of
        the grid (run ``bank-grid-row``).
    * - top
-     - M1 and M2 rails in the strips and the spine, vertical M5 straps
+     - M1 and M2 rails in the strips and the spine islands, vertical M5 straps
        there that take the rail vias, an M5 macro grid over the shadow
        SRAMs and the register files, M8 and M9 straps over the whole die,
        and via stacks from M8 to the top's M5 straps, to the banks' M5 pins
