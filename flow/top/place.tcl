@@ -17,7 +17,23 @@ set_dont_use $top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
+# The islands' soft blockages do not keep the global placer out, and it
+# filled them with the merge logic that joins the four banks' results. For
+# global placement alone they are therefore blocked hard, so that logic
+# stands in the strips with its unit. The tree and the resizer use the
+# islands afterwards.
+set block [ord::get_db_block]
+set island_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend island_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+foreach blockage $island_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains
 stitch_top_chains
@@ -39,6 +55,19 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 if {[catch {detailed_placement} message]} {
   write_db $build_dir/place_unlegal.odb
   error $message
+}
+
+# Repeaters that the resizer put over the banks stand far from where it
+# meant them once legalized (setup -484.1 ps after legalization against
+# +2.7 ps before). Two more rounds of repair on legal positions took that
+# to -228.0 ps.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  if {$round == 1} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  detailed_placement
 }
 optimize_mirroring
 check_placement -verbose

@@ -81,12 +81,18 @@ proc clear_spine {} {
   set top_edge [[[$block findInst u_bank0] getBBox] yMax]
   set edge [ord::microns_to_dbu 1]
 
-  # An island takes cells up to half its area, the rest go to the strips.
+  # New cells fill an island up to half its area, and the rest go to the
+  # strips. An island that the resizer has filled beyond three quarters
+  # gives up its largest cells, since the legalizer failed on islands that
+  # full.
   set free {}
+  set spare {}
   dict for {span rows} $islands {
     lassign $span left right
     lassign $rows bottom top
-    dict set free $span [expr {0.5 * ($right - $left) * double($top - $bottom)}]
+    set area [expr {($right - $left) * double($top - $bottom)}]
+    dict set free $span [expr {0.5 * $area}]
+    dict set spare $span [expr {0.25 * $area}]
   }
   set movers {}
   set residents {}
@@ -118,11 +124,9 @@ proc clear_spine {} {
     }
   }
 
-  # An island that the resizer has already overfilled gives up its
-  # largest cells first.
   dict for {span cells} $residents {
     foreach cell [lsort -real -decreasing -index 0 $cells] {
-      if {[dict get $free $span] >= 0} {
+      if {[dict get $free $span] + [dict get $spare $span] >= 0} {
         break
       }
       lassign $cell area inst
