@@ -47,8 +47,12 @@ utl::info FLW 201 "[llength $sram_clocks] SRAM and [llength $bank_clocks] bank c
 # Each gate is therefore cloned until no copy drives more than a group of
 # flops lying together, which it can drive with one level of buffering.
 set gate_group 32
+# A group is split further while it spans more than the gate reach, too:
+# one of 32 flops in both strips put its copy over the banks, and its
+# flops came 660 ps late.
+set gate_reach [ord::microns_to_dbu 40]
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -60,6 +64,9 @@ proc split_sinks {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $::gate_reach} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set keyed {}
   foreach sink $sinks {
@@ -85,6 +92,17 @@ foreach gate [$block getInsts] {
     }
   }
   set groups [split_sinks $sinks $gate_group]
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $groups 0] {
+    lassign [$sink getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength [lindex $groups 0]]
+  if {$count} {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
