@@ -175,8 +175,9 @@ foreach replica {u_up u_dn} {
 }
 
 # scan chains
-# A chain is traced from its scan input through buffers to a scan flop's SI,
-# and from each QN to the next SI, to its scan output.
+# A chain is traced from its scan input through buffers and delay cells
+# (the input ports' HB cells) to a scan flop's SI, and from each QN to the
+# next SI, to its scan output.
 proc through_buffers {net} {
   set reached {}
   set pending [list $net]
@@ -194,7 +195,7 @@ proc through_buffers {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^BUFx} $master]} {
+      if {[regexp {^(BUFx|HB[0-9]x)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
