@@ -238,14 +238,14 @@ it (routed bank of run ``bank-sram-edge``, each view written alone):
      - clock tree path, earliest (ps)
      - clock tree path, latest (ps)
    * - SS
-     - 218.3
-     - 280.6
+     - 220.2
+     - 280.2
    * - TT
-     - 162.7
-     - 221.8
+     - 164.4
+     - 221.5
    * - FF
-     - 130.7
-     - 187.7
+     - 132.3
+     - 187.4
 
 Timing views
 ------------
@@ -271,11 +271,11 @@ swaps on the rerouted wires then keep setup above zero.
 
 The outermost M5 track along each SRAM's pin edge lies over the SRAM. A via
 from it down to M4 lands in the SRAM's M4 obstruction, beside the end of one
-of its VDD rails, so V4 is barred to signal nets over every SRAM. The nets in
-the pin edge column of ``u_dn.g_sram[0]`` are also routed again, globally with
-half the M5 capacity along every SRAM pin edge. One read data net there
-(``read_data[4]``) still drops from that track, because the column has too
-few M5 tracks for the nets of the pin field (run ``bank-sram-edge``).
+of its VDD rails, so V4 is barred to signal nets over every SRAM, and the
+nets around that spot at ``u_dn.g_sram[0]`` are routed again. One read data
+net there (``read_data[4]``) still drops from that track, because the pin
+edge column has too few M5 tracks for the nets of the pin field (run
+``bank-sram-edge``).
 
 Checks
 ------

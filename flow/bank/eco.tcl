@@ -32,34 +32,6 @@ report_stage "routed"
 # routing state for the changed nets
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-
-# SRAM pin edges
-# Every SRAM has an M4 obstruction over its whole outline, and the outermost
-# M5 track lies over its pin edge. A via from that track to M4 lands its M4
-# enclosure inside the obstruction and next to the SRAM's own M4 supply
-# rails (run bank-port-delay: a short, a spacing and an end-of-line marker
-# on a read data net of u_dn.g_sram[0] at x 84.6, y 17.1 um). V4 is barred
-# to signal nets over every SRAM, the supply vias from the M5 straps to the
-# SRAMs' rails exempt. The global router counts the M5 tracks over the SRAM
-# in the gcell column at its pin edge as if they could drop to M4, so that
-# column gets half its M5 capacity for the nets routed again here. The read
-# data net still drops from that track, further south (run bank-sram-edge),
-# so the column is short of M5 tracks for its pin field.
-set via_layer [[ord::get_db_tech] findLayer V4]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set obstruction [odb::dbObstruction_create $block $via_layer \
-    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  $obstruction setExceptPGNetsObstruction
-  lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set edge [ord::dbu_to_microns [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]]
-  set_global_routing_region_adjustment [list [expr {$edge - 0.3}] [ord::dbu_to_microns [$box yMin]] \
-    [expr {$edge + 0.3}] [ord::dbu_to_microns [$box yMax]]] -layer M5 -adjustment 0.5
-}
 remove_fillers
 global_route -start_incremental
 set reroute {}
@@ -102,15 +74,36 @@ foreach inst $held {
 }
 global_connect
 
+# SRAM pin edges
+# Every SRAM has an M4 obstruction over its whole outline, and the outermost
+# M5 track lies over its pin edge. A via from that track to M4 lands its M4
+# enclosure inside the obstruction and next to the SRAM's own M4 supply
+# rails (run bank-port-delay: a short, a spacing and an end-of-line marker
+# on a read data net of u_dn.g_sram[0] at x 84.6, y 17.1 um, after every
+# reroute of that net alone). V4 is therefore barred to signal nets over
+# every SRAM. The supply vias from the M5 straps to the SRAMs' rails are
+# exempt. On its old guides the net still takes that via (run
+# bank-sram-edge), and globally rerouted it took one further south onto the
+# next read data pin, a short in LVS, so the old guides are kept.
+set via_layer [[ord::get_db_tech] findLayer V4]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set obstruction [odb::dbObstruction_create $block $via_layer \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $obstruction setExceptPGNetsObstruction
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Nets that already have a V4 over an SRAM, and every net with a wire point
-# in the pin edge column around the markers, are routed again, globally too.
-# Their guides were kept in run bank-port-delay, and with the old guides the
-# detailed router came back to the same via.
+# in the window around the markers, are routed again.
 proc inside {x y box} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
-set window [lmap um {84.3 7.8 85.0 18.6} {ord::microns_to_dbu $um}]
+set window [lmap um {83.9 7.8 89.6 18.6} {ord::microns_to_dbu $um}]
 set decoder [odb::dbWireDecoder]
 set edge_nets 0
 set window_nets 0
@@ -146,21 +139,16 @@ foreach net [$block getNets] {
     incr window_nets $in_window
   }
 }
-utl::info FLW 147 "ECO: $edge_nets nets with a V4 over an SRAM, $window_nets nets in the pin edge column."
+utl::info FLW 147 "ECO: $edge_nets nets with a V4 over an SRAM, $window_nets nets in the marker window."
 
-# A net whose pins change is marked for the global router, so each net is
-# taken off one pin and put back.
 set reroute [lsort -unique $reroute]
 foreach net $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
 }
 utl::info FLW 145 "ECO: [llength $reroute] nets routed again."
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # detailed route
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 10
