@@ -229,7 +229,7 @@ drives all 142 write port registers, on both sides of the strip, so its
 subtree is the one that crosses it.
 
 The top balances its own flops to the bank's insertion as the views give
-it (routed bank of run ``bank-sram-edge``, each view written alone):
+it (routed bank of run ``bank-port-delay``, each view written alone):
 
 .. list-table::
    :header-rows: 1
@@ -238,14 +238,14 @@ it (routed bank of run ``bank-sram-edge``, each view written alone):
      - clock tree path, earliest (ps)
      - clock tree path, latest (ps)
    * - SS
-     - 220.2
-     - 280.2
+     - 217.8
+     - 281.0
    * - TT
-     - 164.4
-     - 221.5
+     - 162.3
+     - 222.3
    * - FF
-     - 132.3
-     - 187.4
+     - 130.5
+     - 188.2
 
 Timing views
 ------------
@@ -257,25 +257,6 @@ The views are written from ``flow/bank/abstract.sdc``, which has the port
 budgets but no driving cells, because ``write_timing_model`` would count
 the clock port's driver into every arc. The functional and shift
 constraints read the drivers from ``constraints/lwaftr_bank_drivers.sdc``.
-
-ECO on the routed bank
-----------------------
-
-``flow/bank/eco.tcl`` works on the routed database. Every endpoint with less
-than 8 ps of hold at FF gets the kit's smallest delay cell (``HB1xp67``)
-ahead of its pin, because flat timing reads a block's hold 4 to 6 ps worse
-than the block alone. In run ``bank-sram-edge`` these were 65 endpoints,
-nearly all on the lookup key stages, and hold at FF rose from +3.1 to
-+7.6 ps. The new cells are legalized with every other cell locked, and Vt
-swaps on the rerouted wires then keep setup above zero.
-
-The outermost M5 track along each SRAM's pin edge lies over the SRAM. A via
-from it down to M4 lands in the SRAM's M4 obstruction, beside the end of one
-of its VDD rails, so V4 is barred to signal nets over every SRAM, and the
-nets around that spot at ``u_dn.g_sram[0]`` are routed again. One read data
-net there (``read_data[4]``) still drops from that track, because the pin
-edge column has too few M5 tracks for the nets of the pin field (run
-``bank-sram-edge``).
 
 Checks
 ------

@@ -8,6 +8,11 @@ up as an ECO on the routed database of that run (``build/bank/routed.odb``),
 so that the hour of detailed routing is not repeated. The placement, the tree
 and the first route are unchanged.
 
+The ECO is not kept. Its detailed route wrote back 450 patches where the
+first route had 21,715, and sign-off found 11,099 routing markers where run
+``bank-port-delay`` had three. The flow stays at the ECO of that
+run, and the script of this one stands in commit ``8a48ddc``.
+
 Hold delay cells
 ----------------
 
@@ -22,10 +27,10 @@ hops, every one with over 790 ps of setup slack at SS:
    u_dn.t2_key[15]$_DFFE_PP_/D    hold   3.8  setup 823.6  from dn_key[15]$_DFFE_PP_/QN
    u_up.g_slot[1].data_q[39]/SI   hold   4.7  setup 797.3  from u_up.g_slot[0].capture_data[1]/QN
 
-``flow/bank/eco.tcl`` now puts the kit's smallest delay cell
+The ECO script put the kit's smallest delay cell
 (``HB1xp67_ASAP7_75t_R``) in front of every endpoint under 8 ps at FF,
-legalizes the new cells with every other cell locked, and routes the changed
-nets again. Only those cells move.
+legalized the new cells with every other cell locked, and routed the changed
+nets again. Only those cells moved.
 
 .. code-block:: text
 
@@ -34,7 +39,7 @@ nets again. Only those cells move.
    max displacement            2.3 u
    [INFO FLW-0141] rerouted: worst min slack at FF 7.6 ps.
 
-The Vt swaps of the ECO then take setup back above zero:
+The Vt swaps of the ECO then took setup back above zero:
 
 .. code-block:: text
 
@@ -43,8 +48,8 @@ The Vt swaps of the ECO then take setup back above zero:
    [INFO FLW-0141] final: worst max slack at SS 1.9 ps.
    [INFO FLW-0141] final: worst min slack at FF 7.6 ps.
 
-The worst hold path at FF is now ``u_up.t2_key[33]`` to ``u_up.t3_key[33]``
-at +7.6 ps. The worst setup path is unchanged (``u_dn.t3_read`` to
+The worst hold path at FF was then ``u_up.t2_key[33]`` to ``u_up.t3_key[33]``
+at +7.6 ps. The worst setup path was unchanged (``u_dn.t3_read`` to
 ``u_dn.g_slot[1].data_q[39]``).
 
 The SRAM pin edge
@@ -71,15 +76,15 @@ is the only one left. We did not count them.
 
 The ECO tried two cures, each with the hold cells above in the same route:
 
-- As in the flow now: V4 is barred to signal nets over every SRAM (an
-  obstruction with the supply nets exempt, since the straps' vias drop onto
-  the SRAM rails there), and every net with a wire in the window around the
-  markers (x 83.9 to 89.6 um, y 7.8 to 18.6 um, 305 nets) is routed again
-  in detail on its old guides. After 10 iterations (1,928 violations after the first, and 38
+- V4 was barred to signal nets over every SRAM (an obstruction with the
+  supply nets exempt, since the straps' vias drop onto the SRAM rails
+  there), and every net with a wire in the window around the markers (x 83.9
+  to 89.6 um, y 7.8 to 18.6 um, 305 nets) was routed again in detail on its
+  old guides. After 10 iterations (1,928 violations after the first, and 38
   minutes for the stage on six threads) the same via came back, with a
   fourth marker for the obstruction that it crosses.
-- A trial: the 52 nets with a wire in the pin edge column (x 84.3 to
-  85.0 um) were also routed again globally, with half the M5 capacity in the
+- Then the 52 nets with a wire in the pin edge column (x 84.3 to 85.0 um)
+  were also routed again globally, with half the M5 capacity in the
   column at every SRAM pin edge. The net took a new path,
   and after 10 iterations (692 violations after the first, 31 minutes
   for the stage) it
@@ -97,8 +102,8 @@ The ECO tried two cures, each with the hold cells above in the same route:
 Its short to ``read_data[10]`` is a real one, and a sign-off run on that
 database, stopped after its LVS check, failed on it (``1 shorts:
 u_dn.g_sram[0].u_sram.read_data[10] to u_dn.g_sram[0].u_sram.read_data[4]``).
-The flow therefore keeps the old guides, whose markers touch only the SRAM's
-obstruction and its VDD rail.
+The first cure, whose markers touch only the SRAM's obstruction and its VDD
+rail, went on to the GDS and sign-off.
 
 So the marker follows the net and not the guides: the column has too few
 M5 tracks for the read data nets of this SRAM's pin field. The cure lies in
@@ -114,8 +119,8 @@ Results
 
    * - figure
      - ``bank-port-delay``
-     - ECO, old guides (final)
-     - ECO, rerouted globally (trial)
+     - ECO, old guides (signed off)
+     - ECO, rerouted globally
    * - hold delay cells
      - 0
      - 65
@@ -128,6 +133,10 @@ Results
      - 3
      - 4, same via
      - 6, same net at y 11.2 um
+   * - routing markers (sign-off)
+     - 3
+     - 11,099
+     - not run
    * - setup at SS, flow (ps)
      - +0.9
      - +1.9
@@ -141,8 +150,8 @@ Results
      - +25.9
      - +25.0
 
-The abstract LEF is unchanged (the obstruction does not reach it). The
-views give the clock tree path within 2.5 ps of run ``bank-port-delay``:
+The abstract LEF of the first cure was unchanged (the obstruction does not
+reach it). Its views gave the clock tree path within 2.5 ps of run ``bank-port-delay``:
 220.2 to 280.2 ps at SS, 164.4 to 221.5 ps at TT and 132.3 to 187.4 ps at
 FF. The antenna check found no violations.
 
@@ -153,11 +162,22 @@ Sign-off
 --------
 
 ``signoff run signoff/lwaftr_bank.toml --out build/signoff-bank-sram-edge``
-(full run):
+(full run on the first cure, 13 minutes):
 
 .. code-block:: text
 
-   SIGNOFF_LINE
+   SIGNOFF FAIL lwaftr_bank (not signed off): 26 passed; failed: drc, lvs;
+   open: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+   slack     setup_slack_ns=0.001913 hold_slack_ns=0.007591 (all 36 items pass)
+   lvs       fail gds/wires: 2 wires ... missing from the GDS: on M2 at
+             43.896 7.173 um, on M2 at 26.796 85.005 um (no shorts)
+   drc       the same gds/wires, and M2.S.6 137, M3.S.6 770, V1.M2.EN.2 7,526,
+             rules that stock blocks do not break
+   routing   11,099 markers, see below
+
+Hold at FF (+7.6 ps) and setup at SS (+1.9 ps) agree with the flow's own
+figures. The drc and routing failures have one cause, and the lvs failure
+another, both below.
 
 GDS wires
 ---------
@@ -176,13 +196,37 @@ and drops it, with a warning only:
 
 In run ``bank-port-delay`` the same stub of ``u_up.g_slot[2].data_low[0]``
 stood as a path of its own (``NEW M2 ( 43890 7173 ) ( 43893 * 0 )``) and
-reached the GDS. Sign-off's LVS now misses two of them.
+reached the GDS. Sign-off's LVS missed two of them. With those two written as
+paths of their own in a scratch copy of the DEF, KLayout no longer warned
+about them, but that GDS was not signed off.
+
+The same route wrote back only 450 patches (``RECT`` in the DEF) where the
+route of run ``bank-port-delay`` had 21,715. The router's own check after
+its tenth iteration counted 4 violations, but sign-off reads the wires back
+from a DEF and checks them again, and found the missing patches:
+
+.. code-block:: text
+
+   8102 Min Area/M2
+   1038 Corner Spacing/M3
+    808 Min Area/M4
+    531 Min Area/M3
+    466 Corner Spacing/M4
+    150 Corner Spacing/M2
+      4 on u_dn.g_sram[0].u_sram.read_data[4] (Short, Metal Spacing and
+        Lef58EolKeepOut on M4, Cut Short on V4)
+
+An ECO that routes in detail on this bank must therefore route every net
+again from its guides, or keep the patches, before it can be signed off.
 
 Not checked and open
 --------------------
 
-The router markers stay, all on one net at the pin edge of
-``u_dn.g_sram[0]``. The stamps of the ``cts`` and ``eco`` stages were
-rewritten to the hashes of the current ``flow/bank/cts.tcl`` and
-``flow/bank/eco.tcl``, whose changes since those stages ran are in comments
-only, so that make did not rebuild the tree and everything after it. Flat timing across the top was not run on these views.
+The three router markers of run ``bank-port-delay`` stay, and so does its
+hold of +3.1 ps at FF, since the flow and ``build/bank`` are back at that
+run's ECO and final database. The delay cells are the cure for hold, but
+they need an ECO route that keeps the patches, which was not tried. The
+stamp of the ``cts`` stage was rewritten to the hash of the current
+``flow/bank/cts.tcl``, whose change since the tree was built is in comments
+only, so that make did not rebuild the tree and everything after it. Flat
+timing across the top was not run on these views.
