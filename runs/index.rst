@@ -186,6 +186,15 @@ Bank partition
      - 3
      - 23,991 um2, 56.3%, 166 hold buffers
 
+   * - ``bank-sram-edge``, hold delay cells and SRAM pin edge reroute as an ECO (not kept)
+     - ECO on the routed bank of ``bank-port-delay`` (10 iterations), GDS, views, full ``signoff run``: FAIL on drc and lvs, routing open (ECO route lost its patches)
+     - +1.9
+     - 0
+     - +7.6 at FF
+     - –
+     - 4 (router), 11,099 (sign-off)
+     - 23,991 um2, 166 hold buffers and 65 delay cells
+
 Top
 ---
 
