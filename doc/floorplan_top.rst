@@ -132,10 +132,12 @@ of free channel along each bank edge for the pins' turns:
 
 The rest of the spine has no rows, no rails and no M5 straps, and a hard
 placement blockage, because the global placer reads blockages and not rows.
-The islands carry a soft blockage, so the placer keeps logic out of them
-while the tree and the resizer can still put buffers there. Repeaters that
-the resizer puts in the open spine are legalized into the nearest island
-or strip, up to 60 um away. Each strip register reaches its bank pins by a
+The islands are blocked for global placement alone, so that no logic
+stands there and the tree and the resizer can still put buffers there.
+Before each legalization, a cell that the resizer has put over the bank
+cluster outside an island is moved into the nearest island with room, or
+to the nearest strip's edge (run ``top-spine-islands`` shows that the
+islands are too small for the repeaters of the bank result nets). Each strip register reaches its bank pins by a
 wire, with such repeaters where the resizer needs them. Global routing counts
 the spine's M2 and M4 at half their tracks, so the long runs climb to M6 over
 the banks, where the banks leave every track free.

@@ -337,6 +337,14 @@ Top
      - –
      - –
      - –
+   * - ``top-spine-islands``, 10 um spine with five islands, clock trunk
+     - placement, clock tree and repair, global route
+     - -754.8 after the tree (-261.0 placed)
+     - –
+     - -19.6 at FF
+     - GRT_OVERFLOW
+     - –
+     - 363.96 um square, 29,855 cells placed, 338 gate copies
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions
