@@ -342,7 +342,7 @@ Top
      - -754.8 after the tree (-261.0 placed)
      - –
      - -19.6 at FF
-     - GRT_OVERFLOW
+     - 95 at placement (10 rounds); full route not finished
      - –
      - 363.96 um square, 29,855 cells placed, 338 gate copies
 

@@ -134,7 +134,14 @@ for a repeater in the spine's middle is often the wrong one.
 Global route
 ------------
 
-GLOBAL_ROUTE_RESULT
+The global route of the committed run (``build/top-p3``, after the tree
+and its repair) counts 0.15 less of every layer and half of the spine's
+M2 and M4. Its first pass left overflow, and it was still in its rip-up
+rounds (round 19 of 50, at about three minutes a round) when this record
+was written, so no final overflow, congestion map or timing on global
+route parasitics is recorded here. The placement stage's own global route
+of ten rounds (above) gives the only congestion figures: 95 overflows,
+78 on M6 at the spine's west mouth.
 
 Next
 ----
