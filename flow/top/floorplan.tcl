@@ -150,32 +150,28 @@ place_edge_pins $results east M6 [expr {$spine_middle - [llength $results] * 0.3
 set config [port_bits {rst_n cfg_in_ready cfg_in_valid cfg_in_last cfg_in_data* cfg_out_valid cfg_out_ready cfg_out_last cfg_out_data*}]
 place_edge_pins $config south M7 [expr {$west_column + $cluster_width + 1.5}] 0.32
 
-# Spine islands
+# Spine lane
 # The spine is the banks' pin channel: about 1,750 bank pins enter it on M5
 # from both sides. With 22 rows of logic in it, the detailed route left
-# 28,495 violations there (run top-route). Rows are kept only in five
-# islands on the spine's centre line: one at each column's bank clock pin
-# and one at the column gap, for the clock buffers, and two halfway between
-# the strips and the clock islands. All five take the repeaters of the long
-# nets between the strips and the banks.
-set island_width 16.0
+# 28,495 violations there (run top-route). Rows are kept only in one lane of
+# 16 rows on its centre line, for the clock trunk's buffers and the
+# repeaters of the long nets between the strips and the banks. Five islands
+# in its place were too small: the resizer's repeaters that found no room
+# went to a strip's edge, up to 290 um from their nets (run
+# top-spine-islands).
 set island_rows 16
 set site [[[ord::get_db] findLib asap7sc7p5t_28_L_1x_220121a] findSite asap7sc7p5t]
 set site_width [$site getWidth]
-set clock_x {}
-foreach name {u_bank0 u_bank1} {
-  lappend clock_x [ord::dbu_to_microns [[[[$block findInst $name] findITerm clk] getBBox] xCenter]]
-}
-set islands {}
 set cluster_east [expr {$west_column + $cluster_width}]
-foreach x [list [expr {($west_column + [lindex $clock_x 0]) / 2}] [lindex $clock_x 0] \
-    [expr {$west_column + $bank_width + $column_gap / 2}] [lindex $clock_x 1] \
-    [expr {([lindex $clock_x 1] + $cluster_east) / 2}]] {
-  lappend islands [list [expr {$x - $island_width / 2}] [expr {$x + $island_width / 2}]]
-}
+set islands [list [list [expr {$west_column + 1.0}] [expr {$cluster_east - 1.0}]]]
+set island_width [expr {$cluster_width - 2.0}]
 set island_bottom [expr {$spine_middle - $island_rows * $row_height / 2}]
 set island_top [expr {$spine_middle + $island_rows * $row_height / 2}]
+# Spine rows are cut at the cluster's sides: the strips keep theirs, and
+# between the strips only the lane's rows stay.
 set spine_rows 0
+set west_edge [ord::microns_to_dbu $west_column]
+set east_edge [ord::microns_to_dbu $cluster_east]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [ord::dbu_to_microns [$box yMin]]
@@ -185,16 +181,19 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set origin_y [$box yMin]
   set name [$row getName]
+  set pieces [list west [$box xMin] $west_edge east $east_edge [$box xMax]]
   odb::dbRow_destroy $row
   incr spine_rows
-  if {$y < $island_bottom - 1e-3 || $y >= $island_top - 1e-3} {
-    continue
+  if {$y >= $island_bottom - 1e-3 && $y < $island_top - 1e-3} {
+    foreach island $islands {
+      lassign $island left right
+      lappend pieces island [ord::microns_to_dbu $left] [ord::microns_to_dbu $right]
+    }
   }
-  foreach island $islands {
-    lassign $island left right
-    set left_site [expr {int(ceil([ord::microns_to_dbu $left] / double($site_width)))}]
-    set right_site [expr {int(floor([ord::microns_to_dbu $right] / double($site_width)))}]
-    odb::dbRow_create $block ${name}_island$left_site $site [expr {$left_site * $site_width}] $origin_y \
+  foreach {tag left right} $pieces {
+    set left_site [expr {int(ceil($left / double($site_width)))}]
+    set right_site [expr {int(floor($right / double($site_width)))}]
+    odb::dbRow_create $block ${name}_$tag$left_site $site [expr {$left_site * $site_width}] $origin_y \
       $orient HORIZONTAL [expr {$right_site - $left_site}] $site_width
   }
 }
@@ -207,13 +206,13 @@ foreach row [$block getRows] {
 }
 set island_bottom [ord::dbu_to_microns [tcl::mathfunc::min {*}$island_rows_y]]
 set island_top [ord::dbu_to_microns [tcl::mathfunc::max {*}$island_rows_y]]
-utl::report [format "Spine: %d rows replaced by %d islands of %d rows, %.1f um wide" \
-  $spine_rows [llength $islands] $island_rows $island_width]
+utl::report [format "Spine: %d rows replaced by a lane of %d rows, %.1f um long" \
+  $spine_rows $island_rows $island_width]
 
-# The global placer reads blockages, not rows, so the spine between the
-# islands is blocked outright. The islands are blocked softly: the placer
-# keeps logic out of them, and the tree's buffers and repair buffers can
-# still stand there.
+# The global placer reads blockages, not rows, so the spine beside the lane
+# is blocked outright. The lane is blocked softly here, and hard during
+# global placement alone, so that the tree's buffers and repair buffers can
+# stand there and logic cannot.
 proc hard_blockage {left bottom right top} {
   odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
     [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
@@ -234,7 +233,7 @@ hard_blockage $spine_left $island_bottom $spine_right $island_top
 
 # Rows, taps and halos
 # Rows stop 2 um from macro sides and 1 um from their ends, so the 4 um gap
-# between bank columns holds no cells and the spine keeps 6 um of rows.
+# between bank columns holds no cells outside the lane.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 1
 
 # Scan flops

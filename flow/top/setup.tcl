@@ -47,55 +47,89 @@ proc view_insertion_delay {file} {
 }
 
 # Legalization
-# The spine has rows only in its islands, and the banks none at all, but the
-# resizer still puts repeaters on the long nets over them. Each cell that
-# stands over the bank cluster outside an island is moved first into the
-# nearest island, or to the nearest strip's edge, since the legalizer gives
-# up on cells beyond its reach of 27 um.
-proc spine_islands {} {
-  set block [ord::get_db_block]
-  set south [[[$block findInst u_bank2] getBBox] yMax]
-  set north [[[$block findInst u_bank0] getBBox] yMin]
-  set islands {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $south && [$box yMax] <= $north} {
-      set key [list [$box xMin] [$box xMax]]
-      if {![dict exists $islands $key]} {
-        dict set islands $key [list [$box yMin] [$box yMax]]
-      } else {
-        lassign [dict get $islands $key] bottom top
-        dict set islands $key [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}]]
-      }
+# Between the strips only the spine's lane has rows, but the resizer still
+# puts repeaters on the long nets over the banks, and the legalizer gives up
+# on cells beyond its reach of 27 um. Before every legalization each cell
+# over the bank cluster outside the lane is therefore moved to the place
+# that lengthens its nets and its move least: the lane, or either strip's
+# edge at the same height. Only buffers and inverters may use the lane, so
+# that logic stays in the strips. Wire length alone does not choose: a
+# repeater's two-pin net is as short at the strip's edge as in the lane. The lane is filled in bins of 8 um, new cells up to half of
+# a bin's area, and a bin that the resizer has filled beyond three quarters
+# gives up its largest cells, since the legalizer failed on islands that
+# full (run top-spine-islands).
+proc spine_lane {} {
+  set xs {}
+  set ys {}
+  foreach row [[ord::get_db_block] getRows] {
+    if {[string match *_island* [$row getName]]} {
+      set box [$row getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
     }
   }
-  return [list $south $north $islands]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+}
+
+# Half-perimeter of each of the cell's signal nets with the cell at x y
+proc moved_wire_length {inst x y} {
+  set length 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set x0 $x
+    set x1 $x
+    set y0 $y
+    set y1 $y
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [[$other getInst] getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x0 [expr {min($x0, $cx)}]
+      set x1 [expr {max($x1, $cx)}]
+      set y0 [expr {min($y0, $cy)}]
+      set y1 [expr {max($y1, $cy)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set y1 [expr {max($y1, [$box yMin])}]
+    }
+    set length [expr {$length + ($x1 - $x0) + ($y1 - $y0)}]
+  }
+  return $length
 }
 
 proc clear_spine {} {
   set block [ord::get_db_block]
-  lassign [spine_islands] south north islands
+  lassign [spine_lane] lane_left lane_right lane_bottom lane_top
   set west [[[$block findInst u_bank0] getBBox] xMin]
   set east [[[$block findInst u_bank1] getBBox] xMax]
   set bottom_edge [[[$block findInst u_bank2] getBBox] yMin]
   set top_edge [[[$block findInst u_bank0] getBBox] yMax]
   set edge [ord::microns_to_dbu 1]
-
-  # New cells fill an island up to half its area, and the rest go to the
-  # strips. An island that the resizer has filled beyond three quarters
-  # gives up its largest cells, since the legalizer failed on islands that
-  # full.
-  set free {}
-  set spare {}
-  dict for {span rows} $islands {
-    lassign $span left right
-    lassign $rows bottom top
-    set area [expr {($right - $left) * double($top - $bottom)}]
-    dict set free $span [expr {0.5 * $area}]
-    dict set spare $span [expr {0.25 * $area}]
+  set bin_width [ord::microns_to_dbu 8]
+  set bins [expr {int(ceil(($lane_right - $lane_left) / double($bin_width)))}]
+  set bin_area [expr {double($bin_width) * ($lane_top - $lane_bottom)}]
+  for {set bin 0} {$bin < $bins} {incr bin} {
+    set used($bin) 0.0
+    set residents($bin) {}
   }
+
   set movers {}
-  set residents {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
       continue
@@ -107,68 +141,73 @@ proc clear_spine {} {
       continue
     }
     set area [expr {[$box getDX] * double([$box getDY])}]
-    set home ""
-    dict for {span rows} $islands {
-      lassign $span left right
-      lassign $rows bottom top
-      if {$x >= $left && $x + [$box getDX] <= $right && $y >= $bottom && $y + [$box getDY] <= $top} {
-        set home $span
-        break
-      }
-    }
-    if {$home ne ""} {
-      dict set free $home [expr {[dict get $free $home] - $area}]
-      dict lappend residents $home [list $area $inst]
+    if {$x >= $lane_left && $x + [$box getDX] <= $lane_right && $y >= $lane_bottom && $y + [$box getDY] <= $lane_top} {
+      set bin [expr {min($bins - 1, ($x - $lane_left) / $bin_width)}]
+      set used($bin) [expr {$used($bin) + $area}]
+      lappend residents($bin) [list $area $inst]
     } elseif {![$inst isFixed]} {
       lappend movers $inst
     }
   }
 
-  dict for {span cells} $residents {
-    foreach cell [lsort -real -decreasing -index 0 $cells] {
-      if {[dict get $free $span] + [dict get $spare $span] >= 0} {
+  for {set bin 0} {$bin < $bins} {incr bin} {
+    foreach cell [lsort -real -decreasing -index 0 $residents($bin)] {
+      if {$used($bin) <= 0.75 * $bin_area} {
         break
       }
       lassign $cell area inst
       if {[$inst isFixed] || [string match clock_* [$inst getName]]} {
         continue
       }
-      dict set free $span [expr {[dict get $free $span] + $area}]
+      set used($bin) [expr {$used($bin) - $area}]
       lappend movers $inst
     }
   }
 
-  set moved 0
+  set to_lane 0
+  set to_strips 0
   foreach inst $movers {
     set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
     set x [$box xMin]
     set y [$box yMin]
-    set area [expr {[$box getDX] * double([$box getDY])}]
-    set best_distance [expr {min($x - $west, $east - $x)}]
-    set best [list [expr {$x - $west < $east - $x ? $west - $edge - [$box getDX] : $east + $edge}] $y]
-    set best_span ""
-    dict for {span rows} $islands {
-      if {[dict get $free $span] < $area} {
-        continue
-      }
-      lassign $span left right
-      lassign $rows bottom top
-      set new_x [expr {min(max($x, $left), $right - [$box getDX])}]
-      set new_y [expr {min(max($y, $bottom), $top - [$box getDY])}]
-      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list $new_x $new_y]
-        set best_span $span
+    set area [expr {$width * double($height)}]
+    set candidates [list strip [expr {$west - $edge - $width}] $y strip [expr {$east + $edge}] $y]
+    if {[is_repeater $inst]} {
+      set lane_x [expr {min(max($x, $lane_left), $lane_right - $width)}]
+      set lane_y [expr {min(max($y, $lane_bottom), $lane_top - $height)}]
+      set home [expr {min($bins - 1, ($lane_x - $lane_left) / $bin_width)}]
+      foreach step {0 -1 1 -2 2 -3 3} {
+        set bin [expr {$home + $step}]
+        if {$bin < 0 || $bin >= $bins || $used($bin) + $area > 0.5 * $bin_area} {
+          continue
+        }
+        if {$step != 0} {
+          set lane_x [expr {min($lane_left + $bin * $bin_width + $bin_width / 2, $lane_right - $width)}]
+        }
+        lappend candidates $bin $lane_x $lane_y
+        break
       }
     }
-    if {$best_span ne ""} {
-      dict set free $best_span [expr {[dict get $free $best_span] - $area}]
+    set best_cost inf
+    foreach {bin new_x new_y} $candidates {
+      set cost [expr {[moved_wire_length $inst $new_x $new_y] + abs($new_x - $x) + abs($new_y - $y)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $bin $new_x $new_y]
+      }
     }
-    $inst setLocation {*}$best
-    incr moved
+    lassign $best bin new_x new_y
+    if {$bin ne "strip"} {
+      set used($bin) [expr {$used($bin) + $area}]
+      incr to_lane
+    } else {
+      incr to_strips
+    }
+    $inst setLocation $new_x $new_y
   }
-  utl::info FLW 230 "$moved cells moved off the bank cluster."
+  utl::info FLW 230 "[llength $movers] cells moved off the bank cluster, $to_lane into the spine lane, $to_strips to the strips."
 }
 
 rename detailed_placement stock_detailed_placement
