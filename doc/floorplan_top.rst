@@ -30,7 +30,7 @@ once back from them, and leaves on the east edge.
    * - spine
      - 37.97 to 313.70
      - 176.85 to 186.85
-     - bank pins, crossbar wires, five islands of rows for the clock and repeaters
+     - bank pins, crossbar wires, a lane of rows for the clock trunk and repeaters
    * - east strip
      - 313.70 to 363.69
      - full height
@@ -39,7 +39,7 @@ once back from them, and leaves on the east edge.
 The script ``flow/top/floorplan.tcl`` computes every figure here from the
 views that it reads, so a new bank abstract moves the plan without edits. The
 figures below are those of the bank's abstract at 135.864 x 176.58 um (run
-``bank-grid-row``), as the floorplan of run ``top-spine-islands`` has them.
+``bank-grid-row``), as the floorplan of run ``top-spine-lane`` has them.
 
 Outline
 -------
@@ -114,33 +114,35 @@ About 1,750 bank pins enter the spine on M5, three tracks apart, from both
 sides. The first layout had 22 rows of logic there, the T0 registers among
 them, since they drive all four banks and the placer drew them to the
 centre. Its detailed route left 28,495 of its 34,380 violations in the spine
-(run ``top-route``). The spine now keeps rows only in five islands on its
-centre line, each 16 um wide and 16 rows (4.32 um) tall, which leaves 2.8 um
-of free channel along each bank edge for the pins' turns:
+(run ``top-route``). The spine now keeps rows only in one lane on its centre
+line, 16 rows (4.32 um) tall, from 1 um inside the cluster's west side to
+1 um inside its east side. That leaves 2.8 um of free channel along each
+bank edge for the pins' turns. The lane holds the clock trunk's buffers
+(the centre buffer at the column gap and one buffer per bank column, at its
+clock pins) and the repeaters of the long nets between the strips and the
+banks, and nothing else.
 
-.. list-table::
-   :header-rows: 1
-
-   * - island centre x (um)
-     - what stands there
-   * - 104.93, 244.80
-     - the clock buffer of the bank column (its clock pins above and below), repeaters
-   * - 175.83
-     - the tree's centre buffer at the column gap, repeaters
-   * - 71.45, 279.24
-     - repeaters, halfway between each strip and the clock islands
+Five islands of 16 um in place of the lane were too small (run
+``top-spine-islands``). The resizer's repeaters that found no room went to
+a strip's edge, often the far one, and setup after the tree was -754.8 ps
+at SS. The strips had also lost their rows at the spine's height, since the
+island cut removed every spine row across the die.
 
 The rest of the spine has no rows, no rails and no M5 straps, and a hard
 placement blockage, because the global placer reads blockages and not rows.
-The islands are blocked for global placement alone, so that no logic
-stands there and the tree and the resizer can still put buffers there.
-Before each legalization, a cell that the resizer has put over the bank
-cluster outside an island is moved into the nearest island with room, or
-to the nearest strip's edge (run ``top-spine-islands`` shows that the
-islands are too small for the repeaters of the bank result nets). Each strip register reaches its bank pins by a
-wire, with such repeaters where the resizer needs them. Global routing counts
-the spine's M2 and M4 at half their tracks, so the long runs climb to M6 over
-the banks, where the banks leave every track free.
+The lane is blocked for global placement alone, so that no logic stands
+there and the tree and the resizer can still put buffers there. Before each
+legalization, a cell that the resizer has put over the bank cluster outside
+the lane is moved to the lane or to either strip's edge at its height,
+whichever adds least to its nets' length plus its own move. Only buffers
+and inverters may go to the lane, and it is filled in 8 um bins to half
+their area. Each strip register reaches its bank pins by a wire, with such
+repeaters where the resizer needs them. In run ``top-spine-lane`` 923 of
+1,406 such cells went to the lane at the first legalization, the lane ended
+27% full, and setup at placement was +1.1 ps at SS, against -261.0 ps with
+the islands. Global routing counts the spine's M2 and M4 at half their
+tracks, so the long runs climb to M6 over the banks, where the banks leave
+every track free.
 
 Pins
 ----
@@ -214,7 +216,7 @@ Power grid
      - rails on every row
      - 0.018, 0.54
    * - M5
-     - strips and spine islands, taking the rail vias
+     - strips and the spine's lane, taking the rail vias
      - 0.216, 4.32
    * - M5
      - over the shadow SRAMs and prefix register files, on their M4 bars

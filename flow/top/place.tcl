@@ -31,6 +31,49 @@ foreach blockage [$block getBlockages] {
   }
 }
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+# East units
+# The merge (T6) and the prefix stage (T7, T8) belong in the east strip, and
+# the delay line's last stage (T5) beside them. The placer put half of them
+# in the west strip next to the delay line, which it had kept there whole, so
+# the merge's paths crossed the spine up to four times and setup after the
+# tree was -217.5 ps at SS (run top-spine-lane). Those registers are moved
+# to the east strip, east of the prefix register files, held there for a
+# second global placement from scratch, and released for legalization. An
+# incremental placement moved the registers' logic too little: it stayed in
+# the west strip, and setup at placement fell to -255.5 ps.
+set cluster_east [[[$block findInst u_bank1] getBBox] xMax]
+set east_left [expr {[[[$block findInst u_prefix.u_ds_prefix.u_macro] getBBox] xMax] + [ord::microns_to_dbu 2]}]
+set east_right [[[$block findInst {u_engine.u_shadow.g_lane\[0\].u_sram.u_macro}] getBBox] xMin]
+set east_width [expr {$east_right - $east_left - [ord::microns_to_dbu 3]}]
+set east_units {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(u_merge|u_prefix)\.} $name]} {
+    if {![regexp {^u_ingress\.(us_ip6_t|us_tag_t|ds_tag_t)\\\[([0-9]+)\\\]} $name -> field index]} {
+      continue
+    }
+    set width [expr {$field eq "us_ip6_t" ? 128 : 16}]
+    if {$index / $width != 5} {
+      continue
+    }
+  }
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $cluster_east} {
+    set x [expr {$east_left + int($east_width * double([$box xMin]) / $cluster_east)}]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend east_units $inst
+  }
+}
+utl::info FLW 231 "[llength $east_units] merge, prefix and T5 registers moved to the east strip."
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+foreach inst $east_units {
+  $inst setPlacementStatus PLACED
+}
 foreach blockage $island_blockages {
   odb::dbBlockage_destroy $blockage
 }
