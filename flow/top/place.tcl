@@ -37,41 +37,78 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 # the delay line's last stage (T5) beside them. The placer put half of them
 # in the west strip next to the delay line, which it had kept there whole, so
 # the merge's paths crossed the spine up to four times and setup after the
-# tree was -217.5 ps at SS (run top-spine-lane). Those registers are moved
-# to the east strip, east of the prefix register files, held there for a
-# second global placement from scratch, and released for legalization. An
-# incremental placement moved the registers' logic too little: it stayed in
-# the west strip, and setup at placement fell to -255.5 ps.
+# tree was -217.5 ps at SS (run top-spine-lane). Those registers, and the
+# logic of the merge's inputs other than repeaters, are moved to the east
+# strip, east of the prefix register files, held there for a second global
+# placement from scratch, and released for legalization. With the registers
+# alone, the merge's logic stayed in the west strip beside the T5 valid bits
+# and setup after the tree was -260.6 ps.
 set cluster_east [[[$block findInst u_bank1] getBBox] xMax]
 set east_left [expr {[[[$block findInst u_prefix.u_ds_prefix.u_macro] getBBox] xMax] + [ord::microns_to_dbu 2]}]
 set east_right [[[$block findInst {u_engine.u_shadow.g_lane\[0\].u_sram.u_macro}] getBBox] xMin]
 set east_width [expr {$east_right - $east_left - [ord::microns_to_dbu 3]}]
 set east_units {}
+set merge_inputs {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(u_merge|u_prefix)\.} $name]} {
-    if {![regexp {^u_ingress\.(us_ip6_t|us_tag_t|ds_tag_t)\\\[([0-9]+)\\\]} $name -> field index]} {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_merge\.} $name]} {
+    lappend merge_inputs [$inst findITerm D]
+  } elseif {![regexp {^u_prefix\.} $name]} {
+    if {![regexp {^u_ingress\.(us_ip6_t|us_tag_t|ds_tag_t|us_valid_t|ds_valid_t|ds_engine_t|wr_read_t)\\\[([0-9]+)\\\]} \
+        $name -> field index]} {
       continue
     }
-    set width [expr {$field eq "us_ip6_t" ? 128 : 16}]
+    set width 1
+    if {$field in {us_tag_t ds_tag_t}} {
+      set width 16
+    } elseif {$field eq "us_ip6_t"} {
+      set width 128
+    }
     if {$index / $width != 5} {
       continue
     }
   }
-  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
-    continue
+  lappend east_units $inst
+}
+
+# merge input logic, back to registers, banks and ports
+set visited {}
+while {[llength $merge_inputs]} {
+  set merge_inputs [lassign $merge_inputs sink]
+  foreach driver [[$sink getNet] getITerms] {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $visited $inst]} {
+      continue
+    }
+    dict set visited $inst 1
+    if {![is_repeater $inst]} {
+      lappend east_units $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend merge_inputs $iterm
+      }
+    }
   }
+}
+
+set moved {}
+foreach inst $east_units {
   set box [$inst getBBox]
   if {[$box xMin] < $cluster_east} {
     set x [expr {$east_left + int($east_width * double([$box xMin]) / $cluster_east)}]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
-    lappend east_units $inst
+    lappend moved $inst
   }
 }
-utl::info FLW 231 "[llength $east_units] merge, prefix and T5 registers moved to the east strip."
+utl::info FLW 231 "[llength $moved] of [llength $east_units] merge, prefix and T5 cells moved to the east strip."
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
-foreach inst $east_units {
+foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
 foreach blockage $island_blockages {

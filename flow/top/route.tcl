@@ -26,13 +26,14 @@ proc report_stage {stage} {
 }
 
 # detailed route
-# The stage stops after its second iteration (iterations 0 and 1), so that
-# the routed database is written, and what is left stays in the report. On
-# the global route of run top-grt each iteration took more than an hour on
-# ten threads, and the first left 58,853 violations (run top-route).
+# TOP_ROUTE_ITER stops the router early for a look at a scratch run. The
+# flow itself routes to the end.
+set route_args {}
+if {[info exists ::env(TOP_ROUTE_ITER)]} {
+  lappend route_args -droute_end_iter $::env(TOP_ROUTE_ITER)
+}
 detailed_route -output_drc $reports_dir/route_drc.rpt \
-  -drc_report_iter_step [env_or TOP_ROUTE_REPORT_STEP 4] -verbose 1 \
-  -droute_end_iter [env_or TOP_ROUTE_ITER 1]
+  -drc_report_iter_step [env_or TOP_ROUTE_REPORT_STEP 4] -verbose 1 {*}$route_args
 utl::info FLW 212 "Detailed route leaves [detailed_route_num_drvs] violations."
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
