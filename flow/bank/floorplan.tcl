@@ -105,11 +105,20 @@ foreach row [$block getRows] {
 }
 
 # taps and keep-outs
-# The rows are cut back from every SRAM by the keep-out's width.
+# The rows are cut back from every SRAM by the keep-out's width, and further
+# at the pin edges, which are the only SRAM sides that face rows east or west.
+# The read data nets leave their pins there on M4 and climb to the capture
+# registers in the same column as the address and write data nets that rise
+# past them to the upper pins. In run bank-port-delay, with cells 2 um from
+# the edge, one read data net was left only the M5 track over the SRAM's
+# edge, whose via reaches into the SRAM's M4. Without rows, that column
+# carries no cells and no pin access. A placement blockage there made global
+# placement diverge (GPL-0305), since it counts every blockage into the south
+# band's region.
 tapcell -distance $tap_distance_um \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo_um \
+  -halo_width_x $pin_edge_keepout_um \
   -halo_width_y $macro_halo_um
 
 # The strip's part of the lowest row takes no cells, so its taps go too.

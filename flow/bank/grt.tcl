@@ -89,6 +89,48 @@ foreach net [$block getNets] {
 utl::info FLW 143 "$crossing_buffers nets between the channels buffered in the band."
 detailed_placement
 
+# SRAM edge tracks
+# The M5 track that lies over an SRAM's pin edge is open to wires, but a via
+# from it reaches into the SRAM's M4 blockage and supply rails. Each column's
+# edge track is obstructed over both SRAMs, so that the global route counts
+# only the tracks that the detailed router can use beside the pins.
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set m5_half_width [expr {[$m5 getWidth] / 2}]
+foreach box [[$tech findVia VIA45] getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M4"} {
+    set via_reach [$box xMax]
+  }
+}
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set edge_columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  if {[dict exists $edge_columns $edge]} {
+    lassign [dict get $edge_columns $edge] bottom top
+    dict set edge_columns $edge [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set edge_columns $edge [list [$box yMin] [$box yMax]]
+  }
+}
+set edge_tracks 0
+dict for {edge extent} $edge_columns {
+  lassign $extent bottom top
+  set track [expr {($edge - $via_reach - $track_origin) / $track_step + 1}]
+  set x [expr {$track_origin + $track * $track_step}]
+  while {$x < $edge + $via_reach} {
+    odb::dbObstruction_create $block $m5 [expr {$x - $m5_half_width}] $bottom \
+      [expr {$x + $m5_half_width}] $top
+    incr edge_tracks
+    set x [expr {$x + $track_step}]
+  }
+}
+utl::info FLW 145 "$edge_tracks M5 tracks over SRAM pin edges obstructed."
+
 # global route
 # Overflow stops the stage: global_route without -allow_congestion fails.
 pin_access
@@ -103,10 +145,17 @@ read_sdc $bank_sdc
 set_propagated_clock [all_clocks]
 report_stage "global route"
 
-# repair on the global route's parasitics, with the same margins as after the
-# tree; the scan enable is released for hold, as there
+# repair on the global route's parasitics, with the same hold margin as
+# after the tree; the scan enable is released for hold, as there
 set route_setup_margin 10
-set route_hold_margin 6
+
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so the
+# routed bank must keep 6 ps beyond the hold uncertainty. Repaired to 6 ps
+# here, it kept 2.1 ps after the incremental route and 3.1 ps once extracted
+# (run bank-port-delay), so this repair aims at 12 ps. The same margin after
+# the tree put 215 hold buffers into the foot of the channels, and this
+# route then overflowed there (run bank-pin-edge).
+set route_hold_margin 12
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]

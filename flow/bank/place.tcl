@@ -244,11 +244,12 @@ foreach buffer $write_buffers {
 # The SRAMs get their keep-outs as instance halos, which detailed placement
 # and later stages read. They are added only now, because global placement
 # did not converge with them (GPL-0305). The rows are already cut back by
-# the same width.
+# the same widths.
 set halo [ord::microns_to_dbu $macro_halo_um]
+set pin_side_halo [ord::microns_to_dbu $pin_edge_keepout_um]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    odb::dbBox_create $inst $pin_side_halo $halo $pin_side_halo $halo
   }
 }
 

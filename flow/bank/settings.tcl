@@ -12,6 +12,7 @@ set bank_macros {fakeram_256x128}
 set channel_um 34.48
 set south_band_um 8
 set macro_halo_um 2
+set pin_edge_keepout_um 3.5
 set tap_distance_um 25
 
 # pins
