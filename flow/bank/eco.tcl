@@ -31,6 +31,13 @@ report_stage "routed"
 set swaps [eco_vt_swaps SS 3]
 utl::info FLW 144 "ECO: $swaps Vt swaps."
 
+# The flow's hold repair reached +9.7 ps at FF on the global route, but the
+# extracted wires took it to +4.2 ps on a scan hop (run bank-pin-edge). Flat
+# timing reads a block's hold 4 to 6 ps worse, so the cells on the paths
+# under 8 ps go one flavour slower where setup has 40 ps to spare.
+set hold_swaps [eco_hold_vt_swaps FF 8 40 3]
+utl::info FLW 146 "ECO: $hold_swaps hold Vt swaps."
+
 write_db $bank_dir/final.odb
 write_def $bank_dir/final.def
 write_verilog $bank_dir/final.v

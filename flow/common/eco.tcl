@@ -49,3 +49,68 @@ proc eco_vt_swaps {corner rounds} {
   }
   return $swaps
 }
+
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set next [expr {$flavour eq "SL" ? "L" : "R"}]
+  set slower [$db findMaster ${stem}$next]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $slower
+}
+
+# Swap cells on the worst path to each hold endpoint under the target at the
+# fast corner one flavour slower, where the setup slack at the cell's output
+# stays above the given margin, for at most the given rounds. Returns the
+# number of swaps.
+proc eco_hold_vt_swaps {corner target setup_margin rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+      -group_path_count 10000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    # Slack queries drop the path ends, and a swap can drop pins, so each
+    # path's output pins are collected first and the cells chosen before
+    # any swap.
+    set paths {}
+    foreach end $ends {
+      set outputs {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
+        }
+      }
+      lappend paths $outputs
+    }
+    set chosen [dict create]
+    foreach outputs $paths {
+      foreach pin $outputs {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[get_property $pin slack_max] >= $setup_margin && [slower_master [$inst getMaster]] ne ""} {
+          dict set chosen [$inst getName] 1
+          break
+        }
+      }
+    }
+    set block [ord::get_db_block]
+    set round_swaps 0
+    foreach name [dict keys $chosen] {
+      set inst [$block findInst $name]
+      $inst swapMaster [slower_master [$inst getMaster]]
+      incr round_swaps
+    }
+    utl::info FLW 152 "Hold ECO round [expr {$round + 1}]: [llength $paths] endpoints under $target ps, $round_swaps swaps."
+    incr swaps $round_swaps
+    if {!$round_swaps} {
+      break
+    }
+  }
+  return $swaps
+}
