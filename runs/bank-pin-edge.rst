@@ -1,0 +1,123 @@
+Bank: SRAM pin edges kept free of cells
+=======================================
+
+The route of run ``bank-port-delay`` kept three markers on one read data
+net of ``u_dn.g_sram[0]``, a via from the M5 track over the SRAM's edge
+(x 84.636 um, edge at 84.640 um) whose M4 reaches into the SRAM. The column
+beside each pin field carries the read data nets that climb to their
+capture registers and the address and write data nets that rise past them.
+This run keeps cells out of that column and repairs hold to 12 ps at global
+route.
+
+Changes
+-------
+
+- ``flow/bank/floorplan.tcl``: rows stop 3.5 um from every pin edge
+  (``pin_edge_keepout_um``), 2 um elsewhere.
+- ``flow/bank/grt.tcl``: the M5 track over each pin edge is obstructed over
+  the column's height, and hold is repaired to 12 ps.
+- ``flow/bank/eco.tcl``, ``flow/common/eco.tcl``: cells on hold paths
+  under 8 ps at FF go one Vt flavour slower where setup keeps 40 ps.
+
+Trials before this flow:
+
+- A hard placement blockage before global placement diverged (GPL-0305).
+  The placer counted all blockages into the south band's region (3,415 um2
+  in 813 um2, target density -0.13).
+- Rows cut back 5 um: global routing overflowed at the foot of the
+  upstream channel (x 34 to 53 um, y 2 to 11 um), with 12 ps of hold margin
+  at the tree (215 hold buffers, 76 overflows) and with 6 ps (86 buffers,
+  stopped in its second round).
+
+Global and detailed route
+-------------------------
+
+.. code-block:: text
+
+   M2              349937         59958           17.13%             0 /  0 /  0
+   M3              440748        153080           34.73%             0 /  0 /  0
+   M4              339951         66649           19.61%             0 /  0 /  0
+   M5              324480         64720           19.95%             0 /  0 /  0
+   [INFO FLW-0141] global route after repair: worst max slack at SS 21.2 ps.
+   [INFO FLW-0141] global route after repair: worst min slack at FF 9.7 ps.
+
+No gcell beside any pin field overflows on M3 or M5. A detailed route of
+only the 4,820 nets with a guide within 6 um of a pin edge left 2 markers
+after 5 iterations, both shorts to SE pins whose scan enable net had been
+left out, none at an edge. The full route:
+
+.. code-block:: text
+
+   violations by iteration: 4452 1096 763 67 12 12 0
+   [INFO FLW-0142] Detailed route leaves 0 violations.
+   [INFO FLW-0141] extracted: worst min slack at FF 4.2 ps.
+   [INFO FLW-0152] Hold ECO round 1: 4 endpoints under 8 ps, 4 swaps.
+   [INFO FLW-0141] final: worst max slack at SS 8.0 ps.
+   [INFO FLW-0141] final: worst min slack at FF 10.9 ps.
+
+The hold repair at global route added one buffer, and the extracted wires
+took 5.5 ps from its result. The worst path was a scan hop (``u_up.g_slot[3].data_q[43]``
+to ``u_up.g_slot[2].capture_data[114]/SI``).
+
+Sign-off
+--------
+
+``signoff run signoff/lwaftr_bank.toml --out build/signoff-bank-pin-edge``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lwaftr_bank (not signed off): 28 passed; failed: routing;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   fail pending/*: nothing fails under the pending row lwaftr_bank:routing:*: remove the row
+
+Every check passes. Routing fails only because its pending row covers
+nothing now.
+
+The abstract is not kept
+------------------------
+
+The LEF differs from the committed view in four supply pins. The straps at
+x 18.84, 19.03, 116.04 and 116.23 um lie over the widened keep-outs, where
+no rail feeds them, and the grid generator trims them to the band (0.25 to
+6.23 um instead of 176.33 um). The router used those tracks, so they can't
+be put back without routing again. The static drop rose from 0.333% to
+0.567%. The views are therefore not for the top.
+
+A hard blockage of 3.5 um added after global placement keeps the rows and
+the straps (run ``bank-edge-blockage``, not committed). Its global route
+converged only in 100 rounds, and the incremental route after repair had
+not converged after 75 minutes, so it was stopped.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bank-port-delay``
+     - ``bank-pin-edge``
+   * - hold buffers, tree and global route
+     - 28 + 138
+     - 43 + 1
+   * - router markers
+     - 3
+     - 0
+   * - setup at SS, hold at FF (sign-off)
+     - +0.9 ps, +3.1 ps
+     - +8.0 ps, +10.9 ps
+   * - clock tree path at SS, views (ps)
+     - 217.8 to 281.0
+     - 243.8 to 294.8
+   * - clock tree path at TT, views (ps)
+     - 162.3 to 222.3
+     - 181.5 to 227.9
+   * - clock tree path at FF, views (ps)
+     - 130.5 to 188.2
+     - 143.8 to 192.1
+   * - abstract LEF
+     - committed view
+     - four supply pins cut short
+
+.. image:: images/lwaftr_bank_pin_edge.png
+   :width: 480
