@@ -115,7 +115,7 @@ Sizes
      - 135.864 um (2,516 sites)
      - columns and channels, rounded up to sites
    * - keep-out
-     - 2 um
+     - 2 um, 3.5 um at the pin edges
      - around each SRAM, rows cut back by the same width
 
 Synthesis gives 10,124 cells (1,377 um2). Scan, taps, port and write
@@ -139,6 +139,16 @@ The two SRAMs of a column stand one M4 pitch (0.048 um) apart. The lowest
 pin of the north SRAM lies 0.048 um above its edge, and the south SRAM's
 blockage counts as wide metal, which needs 0.072 um from any wire. Abutted,
 they left one spacing error at every stack in a trial detailed route.
+
+At the pin edges the rows stop 3.5 um short of the SRAM. The column beside
+a pin field carries the read data nets that climb to their capture
+registers and the address and write nets that pass them, and with rows
+2 um away the router was left with only the M5 track over the SRAM's edge,
+whose via reached into the SRAM (3 markers, run ``bank-port-delay``). The
+M5 track over each pin edge is also obstructed for the global route. The
+route is then clean (run ``bank-pin-edge``). Four M5 supply straps that
+lie over the widened keep-outs feed no rail there, so the grid generator
+trims them to the band.
 
 Pins
 ----
@@ -195,8 +205,9 @@ M6. Nothing of the grid lies above M5.
 The rails are the grid's only horizontal metal, so the lowest row runs
 whole through the crossing strip. Without it nothing joined the west and
 east halves, and the supplies of the four middle SRAMs were cut off (run
-``bank-signoff``, fixed in run ``bank-grid-row``). The static drop is 0.289% on VDD and 0.333% on VSS
-against the bank's 1.0% share (run ``bank-port-delay``).
+``bank-signoff``, fixed in run ``bank-grid-row``). The static drop is 0.567%
+against the bank's 1.0% share (run ``bank-pin-edge``, 0.333% before the
+four straps were trimmed).
 
 Scan
 ----

@@ -73,15 +73,23 @@ Sign-off
 Every check passes. Routing fails only because its pending row covers
 nothing now.
 
-The abstract is not kept
-------------------------
+The abstract changes
+--------------------
 
-The LEF differs from the committed view in four supply pins. The straps at
-x 18.84, 19.03, 116.04 and 116.23 um lie over the widened keep-outs, where
-no rail feeds them, and the grid generator trims them to the band (0.25 to
-6.23 um instead of 176.33 um). The router used those tracks, so they can't
-be put back without routing again. The static drop rose from 0.333% to
-0.567%. The views are therefore not for the top.
+The LEF differs from the views of run ``bank-port-delay`` in four supply
+pins. The straps at x 18.84, 19.03, 116.04 and 116.23 um lie over the
+widened keep-outs, where no rail feeds them, and the grid generator trims
+them to the band (0.25 to 6.23 um instead of 176.33 um). The router used
+those tracks, so they can't be put back without routing again. The static
+drop rose from 0.333% to 0.567%, within the bank's 1.0%.
+
+These views are committed all the same. The top reaches the bank's supply
+through via stacks from its M8 straps onto the bank's M5 straps, and the
+other straps still cross the whole bank, so the top loses only the stacks
+over the four short ones. Every other pin and the obstructions are
+unchanged. The top's runs up to ``top-spine-lane`` were built on the views
+of ``bank-port-delay``, and the top must be built again on these (its
+clock target moves by the 13.8 ps of the bank's longer insertion at SS).
 
 A hard blockage of 3.5 um added after global placement keeps the rows and
 the straps (run ``bank-edge-blockage``, not committed). Its global route
