@@ -62,7 +62,8 @@ to ``u_up.g_slot[2].capture_data[114]/SI``).
 Sign-off
 --------
 
-``signoff run signoff/lwaftr_bank.toml --out build/signoff-bank-pin-edge``:
+``signoff run signoff/lwaftr_bank.toml --out build/signoff-bank-pin-edge``
+(the first run, 13 minutes, stopped short of the function checks):
 
 .. code-block:: text
 
@@ -70,8 +71,22 @@ Sign-off
    not applicable: frozen, antenna, rebuilt, levels, faults
    fail pending/*: nothing fails under the pending row lwaftr_bank:routing:*: remove the row
 
-Every check passes. Routing fails only because its pending row covers
-nothing now.
+Routing failed only because its pending row covered nothing. With the row
+removed, the full run (``signoff run signoff/lwaftr_bank.toml -j 4 --out
+build/signoff-bank-pin-edge``, 35 minutes) signs the bank off:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 519 s
+   PASS  slack        36 of 36 items passed, 581 s
+   PASS  ir           2 of 2 items passed, 1916 s
+   PASS  drc          3 of 3 items passed, 2077 s
+   figures: ... power_mw=69.361 period_ns=1 setup_slack_ns=0.00803 hold_slack_ns=0.010918 ...
+   SIGNOFF PASS lwaftr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The drc check ran its deck on 51 of the die's 252 windows, as it does by
+default, and the equiv check rests 64 of 8,114 compare points on random
+cycles. Both are the command's own notes.
 
 The abstract changes
 --------------------

@@ -194,6 +194,22 @@ Bank partition
      - –
      - 4 (router), 11,099 (sign-off)
      - 23,991 um2, 166 hold buffers and 65 delay cells
+   * - ``bank-edge-blockage``, 3.5 um hard blockage at the SRAM pin edges after global placement (not committed)
+     - global route: no overflow after 100 rounds; the route after its repair did not converge in 75 minutes, stopped
+     - -50.1 before repair
+     - –
+     - -8.4 at FF before repair
+     - 2 after 50 rounds, 0 after 100
+     - –
+     - 23,991 um2, 76 hold buffers at the tree
+   * - ``bank-pin-edge``, rows cut 3.5 um at the SRAM pin edges, M5 edge track obstructed, hold Vt ECO
+     - detailed route (7 iterations), ECO, GDS, views, full ``signoff run``: PASS, 29 passed
+     - +8.0
+     - 0
+     - +10.9 at FF
+     - 0 at 0.25
+     - 0
+     - 23,991 um2, 56.3%, 44 hold buffers; four supply straps trimmed
 
 Top
 ---
