@@ -7,48 +7,51 @@ the bank partition `lwaftr_bank`, with eight 256x128 SRAMs and placed four
 times, and the top `lwaftr_top`, which holds ingress, port-set maps, hashes,
 the crossbar, the prefix table, the update engine and four SRAMs of its own.
 
-![Placed top, run top-spine-islands](runs/images/lwaftr_top_spine_placed.png)
+![Placed top, run top-spine-lane](runs/images/lwaftr_top_lane_placed.png)
 
-The picture shows the placed top of run `top-spine-islands`: the four banks
-in their 2 x 2 cluster, the 10 um spine between the rows with its five
-islands of rows, the west strip with ingress and port-set maps, and the
-east strip with the merge and engine beside the two shadow SRAMs.
+The picture shows the placed top of run `top-spine-lane` (build
+`top-lane4`): the four banks in their 2 x 2 cluster, the 10 um spine
+between the rows with its lane of repeaters, the west strip with ingress
+and port-set maps, and the east strip with the merge, prefix and engine
+beside the two shadow SRAMs.
 
-**Not signed off.** The bank's latest run (`bank-port-delay`) has a clean
-south band and passes every sign-off check except routing, where 3 router
-markers remain on one SRAM pin. The top has been rebuilt this far only to
-its global route on a new floorplan and clock tree (run
-`top-spine-islands`), and its last full sign-off (`top-signoff`) is of the
-earlier layout. See Status.
+**The slice is not signed off.** The bank is signed off: `signoff run
+signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
+has been rebuilt on a new spine to its global route (run `top-spine-lane`),
+on the bank views before that run, and has no detailed route, GDS or
+sign-off on this floorplan. Its last full sign-off (`top-signoff`) is of
+the earlier layout. See Status.
 
-![Routed bank, run bank-port-delay](runs/images/lwaftr_bank_port_delay.png)
+![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
 ## Targets and measured results
 
-Figures of the bank come from run `bank-port-delay` (scripts of commit
-8b1f325, comments aside), those of the top's placement and tree from run
-`top-spine-islands` (commits 3895993 to fcb524a), and the top's sign-off
-figures from run `top-signoff` (commit fda5c98, the earlier floorplan and
-tree). Timing before detailed routing uses estimated parasitics and the
-SRAMs' typical-only views (with a 10% derate), so it is an estimate.
+Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
+views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
+top's placement and tree from run `top-spine-lane` (commits e5678db to
+6a589c6), and the top's sign-off figures from run `top-signoff` (commit
+fda5c98, the earlier floorplan and tree). Timing before detailed routing
+uses estimated parasitics and the SRAMs' typical-only views (with a 10%
+derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +0.9 ps signed off at SS; top -754.8 ps after the tree (estimate, repeaters of the bank result nets); last top sign-off -299.8 ps | `bank-port-delay`, `top-spine-islands`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +3.1 ps at FF; top -19.6 ps at FF after the tree (estimate); last top sign-off -123.4 ps at FF | `bank-port-delay`, `top-spine-islands`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top -37.3 ps after the tree (estimate, two reset paths; every other path +21.4 ps or better), see Status for the global route; last top sign-off -299.8 ps | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top +7.2 ps after the tree (estimate); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
-| bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997, 56.3% routed | `bank-port-delay` |
-| top outline | square, channels at most 10 um, at most 133,000 um2 | 363.96 um square (132,467 um2); spine 10 um, column gap 4 um | `top-spine-islands` |
-| clock tree | clock slew 60 ps, port skew 50 ps | bank port skew 24.2 ps, clock slew 47 ps at TT; bank insertion 217.8 to 281.0 ps at SS; top: four branches within 8 ps, bank clock pins within 0.8 ps, flops 415.9 to 676.1 ps at SS after the tree (estimate) | `bank-port-delay`, `top-spine-islands` |
-| SLVT share | at most 25% of cells per level | bank 17.68% (run `bank-signoff`), top 5.4% placed | `bank-signoff`, `top-spine-islands` |
-| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,855 placed | `bank-band-pins`, `top-spine-islands` |
+| bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
+| top outline | square, channels at most 10 um, at most 133,000 um2 | 363.96 um square (132,467 um2); spine 10 um, column gap 4 um | `top-spine-lane` |
+| clock tree | clock slew 60 ps, port skew 50 ps | bank: the clocks check passes, insertion 243.8 to 294.8 ps at SS and 143.8 to 192.1 ps at FF; top: bank clock pins within 2.8 ps, top flops 404.3 to 543.8 ps at SS after the tree (estimate) | `bank-pin-edge`, `top-spine-lane` |
+| SLVT share | at most 25% of cells per level | bank 10.7% (6,238 of 58,101 cell instances in the final netlist of run `bank-pin-edge`, fillers and taps included); top 3.5% placed | `bank-pin-edge`, `top-spine-lane` |
+| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,853 placed | `bank-pin-edge`, `top-spine-lane` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
-| routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-port-delay`, `top-route` |
-| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.289% VDD, 0.333% VSS; top not measured; sum not measured | `bank-port-delay`, `top-signoff` |
+| routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-pin-edge`, `top-route` |
+| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top not measured; sum not measured | `bank-pin-edge`, `top-signoff` |
+| power | | bank 69.4 mW from the workload | `bank-pin-edge` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: 0 shorts, DRC deck passes, 3 router markers; top: last GDS (run `top-signoff`) 6,692 DRC markers and 274 shorts in the old spine | `bank-port-delay`, `top-signoff` |
+| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: last GDS (run `top-signoff`) 6,692 DRC markers and 274 shorts in the old spine | `bank-pin-edge`, `top-signoff` |
 
 ## Status
 
@@ -69,10 +72,13 @@ Closed:
   macro input of the placed netlist (run `logic-synth-rtl`), and the banks'
   scan inputs that the top's chains drive are held in `[[inserted]]` (run
   `logic-bank-scan`);
-- the bank's clock tree, scan order and input ports (runs
-  `bank-clock-trunks`, `bank-port-delay`): 166 hold buffers instead of 824,
-  insertion 281 ps at SS instead of 414, the south band routed clean, and
-  every sign-off check passing except routing;
+- the bank partition, signed off: `signoff run signoff/lwaftr_bank.toml`
+  says SIGNOFF PASS, 29 passed (run `bank-pin-edge`). Its clock tree, scan
+  order and input ports came first (runs `bank-clock-trunks`,
+  `bank-port-delay`: 166 hold buffers instead of 824, insertion 281 ps at
+  SS instead of 414, the south band routed clean), then rows kept 3.5 um
+  from the SRAM pin edges, which cured the last router markers, and hold
+  repaired to 12 ps at global route;
 - the hand-off views target `make handoff` and the port-budget reports
   `make port-budgets` (run `handoff-views`, on the layouts of runs
   `top-signoff` and `bank-signoff`);
@@ -81,17 +87,16 @@ Closed:
 
 Open (each has a row in `signoff/pending`):
 
-- Bank (run `bank-port-delay`): 3 router markers on
-  `u_dn.g_sram[0].u_sram.read_data[4]` at its SRAM pin; hold +3.1 ps at FF
-  against the 4 to 6 ps that flat timing takes.
-- Top (run `top-spine-islands`): the spine is a pin channel with five
-  islands of rows, and the clock tree a trunk balanced to the banks'
-  insertion. The tree meets its structure (branches within 8 ps), but
-  setup is -754.8 ps and hold -19.6 ps at FF after it, because the
-  repeaters of the bank result nets do not find room in the islands and
-  are legalized at a strip's edge, up to 290 um of wire apart. Next is a
-  continuous repeater lane along the spine. No detailed route, extraction
-  or sign-off has run on this floorplan.
+- Bank views: four of the bank's M5 supply straps now end at y 6.23 um in
+  its abstract (they lie over the widened keep-outs). The top reaches the
+  others as before, and the top has not yet been built on these views.
+- Top (run `top-spine-lane`): the spine keeps one lane of rows for the
+  clock trunk and repeaters, and the merge and prefix logic is held in the
+  east strip. After the tree, setup is -37.3 ps (two reset paths to the
+  request readies) and hold +7.2 ps at FF, estimates. The global route
+  does not converge: see the record for its overflow on M6 along the lane
+  and its timing. No detailed route, extraction or sign-off has run on
+  this floorplan.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
