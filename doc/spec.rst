@@ -229,9 +229,9 @@ to read data, 240 ps with the 10% derate), so it is an estimate until the
 first run with real parasitics. The crossing figures assume repeated M6
 wire at the platform's estimate of 11.9 ohm/um and 0.18 fF/um.
 
-The routed bank of run ``bank-port-delay`` times its own stages, T1 to T5,
-with extracted parasitics. They meet setup at SS with +0.9 ps and hold at
-FF with +3.1 ps, so T3 and T4 stay apart. The SRAM delays in that timing
+The routed bank of run ``bank-pin-edge`` times its own stages, T1 to T5,
+with extracted parasitics. They meet setup at SS with +8.0 ps and hold at
+FF with +10.9 ps, so T3 and T4 stay apart. The SRAM delays in that timing
 still come from the typical-only view with its derate, so these figures
 are estimates too. The crossings are timed only across both levels (see
 Flat timing).
@@ -637,49 +637,56 @@ The two SRAMs of a column stand one M4 pitch (0.048 um) apart, because
 abutted stacks left a spacing error at every joint, so the band is 7.99 um
 and still holds 22 rows.
 
-The routed bank of run ``bank-port-delay`` has one clock trunk at the foot
-of each channel, scan chains ordered by clock gate and a delay cell on
-every input port (bank floorplan document). That leaves 166 hold buffers,
-15 of them in the band, where run ``bank-grid-row`` had 824 and 238. Global
-routing at the kit's layer adjustment of 0.25 has no overflow, and the
-detailed route leaves 3 markers, all on one SRAM pin
-(``u_dn.g_sram[0].u_sram.read_data[4]`` at x 84.6, y 17.1 um) and none in
-the band. Its sign-off figures are:
+The routed bank has one clock trunk at the foot of each channel, scan
+chains ordered by clock gate and a delay cell on every input port (bank
+floorplan document). In run ``bank-port-delay`` that left 166 hold
+buffers, 15 of them in the band, where run ``bank-grid-row`` had 824 and
+238. Its detailed route kept 3 markers on one SRAM pin
+(``u_dn.g_sram[0].u_sram.read_data[4]`` at x 84.6, y 17.1 um), where the
+only free track was the M5 track over the SRAM's edge. Run
+``bank-pin-edge`` stops the rows 3.5 um from every pin edge, obstructs that
+track for the global route and repairs hold to 12 ps of margin at global
+route. It needs 44 hold buffers (43 at the tree and 1 at global route),
+global routing at the kit's layer adjustment of 0.25 has no overflow, and
+the detailed route leaves no marker. A hold ECO at FF then swaps 4 cells to a slower Vt
+flavour. Its sign-off figures are:
 
-.. list-table:: Routed bank, sign-off of run ``bank-port-delay``
+.. list-table:: Routed bank, sign-off of run ``bank-pin-edge``
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - setup at SS
-     - +0.9 ps
+     - +8.0 ps
      - 0
    * - hold at FF
-     - +3.1 ps
+     - +10.9 ps
      - 0
    * - port skew at SS
-     - 24.2 ps
+     - 24.2 ps (run ``bank-port-delay``)
      - 50 ps
    * - clock slew at TT
-     - 47.0 ps
+     - 47.0 ps (run ``bank-port-delay``)
      - 60 ps
    * - static IR drop
-     - 0.289% on VDD, 0.333% on VSS
+     - 0.567%
      - 1.0%
    * - LVS shorts, DRC markers beyond a stock block's classes
      - 0, 0
      - 0
    * - router markers
-     - 3
-     - 0 (listed as pending)
+     - 0
+     - 0
    * - clock tree path, earliest to latest
-     - 217.8 to 281.0 ps at SS, 130.5 to 188.2 ps at FF
+     - 243.8 to 294.8 ps at SS, 143.8 to 192.1 ps at FF
      - –
 
 Timing rests on the SRAMs' typical-only views, so it is an estimate. Hold
-at FF keeps 3.1 ps, less than the 4 to 6 ps that flat timing may take from
-a block's hold.
+at FF keeps 10.9 ps, more than the 4 to 6 ps that flat timing may take
+from a block's hold. The static drop rose from 0.333% in run
+``bank-port-delay`` because four M5 supply straps over the wider pin-edge
+keep-outs feed no rail there and end in the band (see Grid).
 
 Bank pins
 ~~~~~~~~~
@@ -741,7 +748,7 @@ Paradigms, abstract).
 
 The first outline gave 38 um from the area. The aspect limit now holds
 the channels at 34.48 um, and global routing has no overflow at the pin
-edges (runs ``bank-band-pins`` and ``bank-port-delay``). Their congestion is
+edges (runs ``bank-band-pins`` and ``bank-pin-edge``). Their congestion is
 read in every bank run. Each micron added to a channel costs 4 um of top
 width. In the floorplan of run ``top-spine-islands`` the west strip is
 37.69 um wide, 17.69 um beyond its 20 um minimum, so the channels could
@@ -956,7 +963,10 @@ horizontal strap lands only on the rails directly below it.
        and cross the SRAMs' M4 supply pins. The M5 straps are the bank's
        supply pins. The lowest row runs whole through the crossing strip,
        because its rails are all that joins the west and east halves of
-       the grid (run ``bank-grid-row``).
+       the grid (run ``bank-grid-row``). Four straps (x 18.84, 19.032,
+       116.04 and 116.232 um) lie over the pin-edge keep-outs, where no
+       rail feeds them, and end in the band, below y 6.23 um (run
+       ``bank-pin-edge``).
    * - top
      - M1 and M2 rails in the strips and the spine islands, vertical M5 straps
        there that take the rail vias, an M5 macro grid over the shadow
@@ -987,8 +997,8 @@ one source point per bump, the same lattice gives about 3.1% at 1.8 W/mm2
 over the banks (estimated), over the top's share, so the pads are modelled
 with their width.
 
-The bank's drop, with ideal supplies at its M5 pins, is 0.289% on VDD and
-0.333% on VSS against its 1.0% (run ``bank-port-delay``). The top's drop
+The bank's drop, with ideal supplies at its M5 pins, is 0.567% against
+its 1.0% (run ``bank-pin-edge``). The top's drop
 has not been measured, because the workload that gives its activity failed
 on the final netlist of the first routed top (run ``top-signoff``), so the
 sum of the two shares is not known yet.
@@ -1112,7 +1122,7 @@ timing sees each instance with the clock arrival that the top gives it.
 and ``bank-signoff``, and failed in three of its four sessions. Setup in
 function mode missed by 479.8 ps on the write port from the top into
 ``u_bank0``, and hold by 163.4 ps in both modes. Those layouts are older
-than the top's present floorplan and the bank of run ``bank-port-delay``,
+than the top's present floorplan and the bank of run ``bank-pin-edge``,
 so flat timing is still open.
 
 Cells and layers
