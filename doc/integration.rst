@@ -181,6 +181,14 @@ and pitch run east to west below them, and via stacks take the supply down
 to the top's M5 straps, the banks' M5 supply pins and the M5 grids over
 the top's own SRAMs.
 
+Four of the bank's M5 supply pins are short. In the bank's own
+coordinates the straps at x 18.84 and 116.04 um (``VSS``) and at 19.032
+and 116.232 um (``VDD``) end in the band at y 6.23 and 5.96 um, because
+they lie over the keep-outs at the SRAM pin edges, where no rail feeds
+them (views of run ``bank-pin-edge``). The band faces the spine in all
+four banks, so the top's M8 straps can reach these four pins only there.
+Every other strap crosses the whole bank.
+
 The static IR drop check of the top models the chip's bumps as one
 lattice per rail, each of 7 x 7 bumps at a pitch of 50 um, the two
 lattices offset by about 25 um in both axes (``[power]`` in the top's
@@ -207,8 +215,8 @@ In x each lattice point sits on a strap of its own rail. The check must be
 run again with the chip's real bump positions, and the drop in the chip's
 package and bumps is outside the slice's 3% per rail. That 3% is split as
 2.0% for the top's grid and 1.0% for the banks'. The bank's share is met
-with 0.289% on ``VDD`` and 0.333% on ``VSS`` (run ``bank-port-delay``),
-and the top's drop has not been measured yet (run ``top-signoff``).
+with 0.567% (run ``bank-pin-edge``), and the top's drop has not been
+measured yet (run ``top-signoff``).
 
 The estimate at full rate is about 200 mW, most of it (168 mW) in the 36
 SRAMs. The table SRAMs run at full rate, because the lookups of every
@@ -275,15 +283,18 @@ mean arrival.
      - –
    * - bank clock tree path, the bank's ``clk`` pin to its flops,
        earliest to latest
-     - 217.8 to 281.0 ps
-     - 162.3 to 222.3 ps
-     - 130.5 to 188.2 ps
-     - ``bank-port-delay``
+     - 243.8 to 294.8 ps
+     - 181.5 to 227.9 ps
+     - 143.8 to 192.1 ps
+     - ``bank-pin-edge``
 
 The slice's figures will come from the sign-off of the routed top and
 from the Liberty model that the hand-off views write from it. The last
 routed top (run ``top-signoff``) predates the present floorplan and clock
-tree, so its figures are not given here.
+tree, so its figures are not given here. The top's runs so far were built
+on the bank's earlier views, whose latest path at SS was 281.0 ps (run
+``bank-port-delay``), so the top's balance target moves 13.8 ps later
+when it is built again on the present views.
 
 Reset
 -----
