@@ -11,8 +11,9 @@ the chip's bump array through its own M9 straps.
 The outline and the pin positions below are those of the floorplan of run
 ``top-spine-islands``. ``flow/top/floorplan.tcl`` computes them from the
 bank's abstract, so they move if the bank's outline changes, and the first
-routed run of this floorplan will confirm them. No level is signed off
-yet, so every power and timing figure here is an estimate.
+routed run of this floorplan will confirm them. The bank passes sign-off
+in run ``bank-pin-edge`` and the top is not signed off yet. Every power
+and timing figure here is an estimate (see Estimates).
 
 Outline
 -------

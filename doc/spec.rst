@@ -648,8 +648,9 @@ only free track was the M5 track over the SRAM's edge. Run
 track for the global route and repairs hold to 12 ps of margin at global
 route. It needs 44 hold buffers (43 at the tree and 1 at global route),
 global routing at the kit's layer adjustment of 0.25 has no overflow, and
-the detailed route leaves no marker. A hold ECO at FF then swaps 4 cells to a slower Vt
-flavour. Its sign-off figures are:
+the detailed route leaves no marker. A hold ECO at FF then swaps 4 cells
+to a slower Vt flavour. The bank passes sign-off in this run, with these
+figures:
 
 .. list-table:: Routed bank, sign-off of run ``bank-pin-edge``
    :header-rows: 1
