@@ -93,7 +93,7 @@ open names the check that covers it, which has not passed yet.
        with stacks from M8 down to M5. The bank uses vertical M5 straps in
        the same way.
      - the sign-off grid check, which finds each level's grid in one piece
-       (runs ``bank-port-delay`` and ``top-signoff``)
+       (runs ``bank-pin-edge`` and ``top-signoff``)
    * - DR-8
      - A LOOKUP runs only downstream but dropped both readies, so an add
        without moves cost four upstream slots for two writes.
@@ -142,7 +142,7 @@ open names the check that covers it, which has not passed yet.
        M9 straps under it, and the top's straps are sized for about 1.5%.
      - open: the top's IR check, not measured yet because the workload
        failed on the final netlist (run ``top-signoff``). The bank's share
-       is met with 0.289% and 0.333% (run ``bank-port-delay``).
+       is met with 0.567% (run ``bank-pin-edge``, signed off).
    * - R2-1
      - A slot with an uncorrectable error in its interface ID but an
        intact key could still hit, and return a corrupt B4 address
