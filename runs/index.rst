@@ -361,6 +361,14 @@ Top
      - 95 at placement (10 rounds); full route not finished
      - –
      - 363.96 um square, 29,855 cells placed, 338 gate copies
+   * - ``top-spine-lane``, one repeater lane in the spine, merge and prefix held in the east strip (build ``top-lane4``)
+     - placement, clock tree and repair, global route (10 and 20 rounds, not converged), no detailed route
+     - -37.3 after the tree (-12.6 placed), -856.6 at global route
+     - –
+     - +7.2 at FF after the tree
+     - 3,645 after 10 rounds (3,248 on M6 along the spine)
+     - –
+     - 363.96 um square, 29,853 cells placed, 330 gate copies
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions

@@ -22,24 +22,37 @@ proc report_stage {stage} {
 # The first global route counted every track as free, and its spine was
 # clean while the detailed route left 28,495 violations there (run
 # top-route). The kit's cells take part of M2 and M3 for pin access
-# everywhere, and in the spine the banks' M5 pins, three tracks apart on both
-# sides, take the M4 and M2 tracks that their stubs turn onto. The spine's
-# horizontal layers below M6 are therefore counted at half, so its long runs
-# climb to M6 over the banks.
+# everywhere, and beside the spine's lane the banks' M5 pins, three tracks
+# apart on both sides, take the M4 and M2 tracks that their stubs turn onto.
+# Those two bands are therefore counted at half on M2 and M4, so the long
+# runs climb to M6 over the banks. The lane itself keeps the usual
+# capacity: counted at half there too, its cells' own nets detoured and
+# setup read -920.6 ps against -64.7 ps without the spine's adjustment
+# (run top-spine-lane).
 set_global_routing_layer_adjustment M2-M7 0.15
 set block [ord::get_db_block]
-set spine_south [[[$block findInst u_bank2] getBBox] yMax]
-set spine_north [[[$block findInst u_bank0] getBBox] yMin]
-set spine_box [list [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] xMin]] [ord::dbu_to_microns $spine_south] \
-  [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]] [ord::dbu_to_microns $spine_north]]
-foreach layer {M2 M4} {
-  set_global_routing_region_adjustment $spine_box -layer $layer -adjustment 0.5
+set spine_south [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] yMax]]
+set spine_north [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
+set spine_west [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] xMin]]
+set spine_east [ord::dbu_to_microns [[[$block findInst u_bank1] getBBox] xMax]]
+lassign [spine_lane] lane_left lane_right lane_bottom lane_top
+foreach band [list [list $spine_south [ord::dbu_to_microns $lane_bottom]] \
+    [list [ord::dbu_to_microns $lane_top] $spine_north]] {
+  lassign $band bottom top
+  foreach layer {M2 M4} {
+    set_global_routing_region_adjustment [list $spine_west $bottom $spine_east $top] -layer $layer -adjustment 0.5
+  }
 }
 
 # global route
-# Overflow stops the stage: global_route without -allow_congestion fails.
+# The router's fifty rip-up rounds took over an hour on the spine lane and
+# had not converged after 18 (run top-spine-lane), with about 110
+# overflows in ten rounds, all in single gcells along the lane. Ten rounds
+# are run, and what overflow is left is reported here and left to the
+# detailed router.
 pin_access
-global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
 

@@ -36,7 +36,7 @@ derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top -37.3 ps after the tree (estimate, two reset paths; every other path +21.4 ps or better), see Status for the global route; last top sign-off -299.8 ps | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top -37.3 ps after the tree (estimate, two reset paths; every other path +21.4 ps or better) and -856.6 ps at global route (not converged); last top sign-off -299.8 ps | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
 | hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top +7.2 ps after the tree (estimate); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
@@ -94,9 +94,12 @@ Open (each has a row in `signoff/pending`):
   clock trunk and repeaters, and the merge and prefix logic is held in the
   east strip. After the tree, setup is -37.3 ps (two reset paths to the
   request readies) and hold +7.2 ps at FF, estimates. The global route
-  does not converge: see the record for its overflow on M6 along the lane
-  and its timing. No detailed route, extraction or sign-off has run on
-  this floorplan.
+  does not converge: after 10 rounds 3,645 overflows remain, 3,248 of them
+  on M6 along the spine, and setup reads -856.6 ps, because the router
+  detours the T0 nets that reach all four banks (142 fF on one key bit).
+  Next are planned M6 trunks over the banks for the crossbar and a
+  repeater per bank column on the four-bank nets. No detailed route,
+  extraction or sign-off has run on this floorplan.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
