@@ -129,7 +129,8 @@ result [expr {[llength $bad_pins] == 0}] pins \
 # SRAM orientation
 # Within each replica the column further west is mirrored (MY) and the
 # other is not (R0). Every SRAM's pins, on one vertical edge, must face
-# placement rows, which means the channel.
+# placement rows, which means the channel. Rows stop further from the pin
+# edge than from the other sides, so the probe looks past that keep-out.
 proc pin_edge {sram} {
   set box [$sram getBBox]
   set pin_x {}
@@ -163,7 +164,7 @@ foreach replica {u_up u_dn} {
     set orient [$sram getOrient]
     set edge [pin_edge $sram]
     set box [$sram getBBox]
-    set step [expr {round(($macro_halo_um + 1.0) * $unit)}]
+    set step [expr {round(($pin_edge_keepout_um + 1.0) * $unit)}]
     set probe_x [expr {$edge eq "west" ? [$box xMin] - $step : [$box xMax] + $step}]
     set probe_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set facing [row_at $block $probe_x $probe_y]
