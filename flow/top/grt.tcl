@@ -29,7 +29,15 @@ proc report_stage {stage} {
 # capacity: counted at half there too, its cells' own nets detoured and
 # setup read -920.6 ps against -64.7 ps without the spine's adjustment
 # (run top-spine-lane).
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2-M5 0.15
+# M6 and M7 carry the crossbar over the banks. The router already halves M6
+# over every bank, since the banks' M5 obstruction makes M6 a transition
+# layer to it (its fat via), and the kit's 0.15 on top of that left 3 of the
+# 8 tracks a gcell: the crossbar's trunks then overflowed by the thousand over
+# the banks. Without the extra 0.15 on M6 and M7 the same placement routed
+# with 3,625 overflows after four rounds instead of 23,849 (run
+# top-crossbar-m6).
+set_global_routing_layer_adjustment M6-M7 0
 set block [ord::get_db_block]
 set spine_south [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] yMax]]
 set spine_north [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMin]]
@@ -46,12 +54,13 @@ foreach band [list [list $spine_south [ord::dbu_to_microns $lane_bottom]] \
 
 # global route
 # The router's fifty rip-up rounds took over an hour on the spine lane and
-# had not converged after 18 (run top-spine-lane), with about 110
-# overflows in ten rounds, all in single gcells along the lane. Ten rounds
-# are run, and what overflow is left is reported here and left to the
-# detailed router.
+# had not converged after 18 (run top-spine-lane). With M6 counted as above
+# the same placement came to 180 overflows in twelve rounds of about a
+# minute, 157 of them in the lane (run top-crossbar-m6). Twenty rounds are
+# allowed; the router stops once none is left, and what is left is reported
+# here and left to the detailed router.
 pin_access
-global_route -congestion_iterations 10 -allow_congestion \
+global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"

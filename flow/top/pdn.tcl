@@ -28,8 +28,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # stacks from its M8 straps, which cross every bank. The grid is laid over the
 # pins, because over the outline pdngen made no vias once each strap of the
 # abstract was a port of its own (PDN-0232).
+#
+# Over the banks M6 carries the crossbar's trunks. A full via stack from a
+# bank strap to an M8 strap is 1.6 um tall on M6, and one stands on every
+# bank strap under every M8 strap, so 32 of every 100 M6 tracks over the
+# banks were blocked for any run longer than 5.4 um (run top-crossbar-m6).
+# Each stack is therefore held to three rows of cuts: 0.28 um on M6, about
+# five tracks. With 391 stacks a rail in each bank, the three-cut stack
+# (V5, V6, V7 at 11.8, 8.2 and 8.2 ohm a cut) adds about 0.03 ohm, a few
+# millivolts at the bank's current.
 define_pdn_grid -name banks -macro -cells lwaftr_bank -voltage_domains CORE -grid_over_pg_pins
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 3
 
 # Own SRAMs and register files
 # Their supply pins are M4 bars, crossed here by an M5 grid of their own that
@@ -38,7 +47,9 @@ define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeregfile_64x64
   -halo {1 1 1 1} -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.216 -pitch 2.88 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114
+# The prefix register files stand at the spine's mouth, where the result
+# nets enter the east strip on M6: their stacks are held to three rows too.
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114 -max_rows 3
 
 pdngen
 

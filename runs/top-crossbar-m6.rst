@@ -1,0 +1,108 @@
+Top crossbar on M6 over the banks
+=================================
+
+Run ``top-spine-lane`` left the top's global route with 3,645 overflows
+after ten rounds, 3,248 of them on M6, and setup at -856.6 ps from
+detoured crossbar nets. This run finds why the router would not use M6
+over the banks, removes both causes, and rebuilds the top on the bank
+views of run ``bank-pin-edge``.
+
+Probes
+------
+
+Each probe is a scratch global route from ``build/top-lane4/cts.odb`` (the
+placement and tree of run ``top-spine-lane``, on the bank views of run
+``bank-port-delay``), four rip-up rounds unless noted, with the stage's
+adjustments (0.15 on M2 to M7, 0.5 on M2 and M4 in the pin bands beside the
+lane) except where the row says otherwise. Slack is read on the global
+route's parasitics before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - M6 resource
+     - overflow (M6)
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - stage settings
+     - 1,581,187
+     - 31,513 (26,406)
+     - not read
+     - not read
+   * - bank stacks' V5 and V6 cuts removed, their M6 plates kept
+     - 1,580,527
+     - 29,957 (25,779)
+     - not read
+     - not read
+   * - bank stacks removed from M6 and M7 entirely
+     - 1,616,985
+     - 23,849 (19,300)
+     - -49.0
+     - -4.4
+   * - the same, pin bands at 0.9
+     - 1,616,985
+     - 32,967 (25,431)
+     - -29.8
+     - -36.1
+   * - M6 and M7 without the 0.15 adjustment
+     - 2,076,468
+     - 8,135 (7,403)
+     - -39.0
+     - -18.6
+   * - both
+     - 2,123,766
+     - 3,625 (3,070)
+     - -15.5
+     - -32.4
+   * - both, twelve rounds (13 min 39 s)
+     - 2,123,766
+     - 180 (127)
+     - -183.9
+     - -25.4
+
+Two causes stood out.
+
+- The overflow report of the stage's route gave most overflowing gcells
+  over the banks a horizontal capacity of 3, where M6 has 8 tracks a gcell
+  (0.57 um at a 0.064 um pitch). The global router treats M6 as a
+  transition layer, since its via is fat against its pitch, and halves M6
+  over every obstruction on M5. The bank's abstract obstructs all of M5,
+  so M6 is halved over all four banks, and the kit's 0.15 took it down to
+  3. Without the 0.15 on M6 and M7 it is 4, still half the tracks.
+- The top's grid joins each bank strap to each M8 strap with a stack of 14
+  cuts a layer whose M6 plate is 1.6 um tall. One stands on every bank
+  strap (5.4 um apart) under every M8 strap (3.2 um of every 10 um), so
+  about a third of the M6 tracks over the banks end within 5.4 um.
+  Removing the cuts alone changed nothing: the plates stay.
+
+The remaining overflow after twelve rounds lies in the lane (157 of 178
+gcells at the spine's height). Setup read worse after twelve rounds than
+after four, on the bank result nets to the merge, whose repeaters the
+placement had put for straight routes:
+
+.. code-block:: text
+
+   u_bank0/up_res_valid -> place12992 BUFx3 (57.5 fF) -> place12991 BUFx5   287.8 ps
+     -> merge select -> u_merge.us_t6_data[52]/D      slack -183.9 ps (before repair)
+
+Changes
+-------
+
+- ``flow/top/pdn.tcl``: the stacks from the bank straps and from the SRAM
+  and register-file grids to M8 keep three rows of cuts (``-max_rows 3``),
+  a 0.28 um plate on M6. Three cuts a layer add about 0.03 ohm a rail a
+  bank over 391 stacks. The grid builder drops 100 stacks where an M8 strap
+  only partly covers a strap's end (PDN-0195), at the ends of the banks'
+  straps; every shape stays connected (PSM-0040).
+- ``flow/top/grt.tcl``: M6 and M7 without the 0.15 adjustment; up to twenty
+  rip-up rounds, ending once no overflow is left.
+
+.. image:: images/lwaftr_top_congestion_lane4.png
+   :width: 480
+
+The picture draws in red every gcell that the stage's route of run
+``top-spine-lane`` (ten rounds, 3,645 overflows) left over capacity, over
+the placement of ``top-lane4`` (``scripts/congestion_map.py``). Besides the
+lane, the overflow over the banks stands in short vertical dashes: the
+columns of the bank straps' via stacks, under the M8 straps.
