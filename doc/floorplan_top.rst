@@ -141,8 +141,20 @@ repeaters where the resizer needs them. In run ``top-spine-lane`` 923 of
 1,406 such cells went to the lane at the first legalization, the lane ended
 27% full, and setup at placement was +1.1 ps at SS, against -261.0 ps with
 the islands. Global routing counts the spine's M2 and M4 at half their
-tracks, so the long runs climb to M6 over the banks, where the banks leave
-every track free.
+tracks in the pin bands beside the lane, so the long runs climb to M6 over
+the banks.
+
+Over the banks M6 is the crossbar's trunk layer and M7 its drops. Two
+things had kept the global router off it (run ``top-crossbar-m6``). The
+router halves M6 over every M5 obstruction, since M6's via is fat against
+its pitch, and the bank's abstract obstructs all of M5; with the kit's 0.15
+on top, 3 of the 8 tracks a gcell were left. M6 and M7 are therefore routed
+without the extra 0.15, which leaves the router's own half. And the power
+grid's via stacks from the bank straps to M8 were 1.6 um tall on M6, one on
+every bank strap under every M8 strap, which ended a third of the M6 tracks
+over the banks every 5.4 um; they are now held to three rows of cuts (see
+Power grid). On the same placement the global route then came to 180
+overflows in twelve rounds, against 3,645 in ten.
 
 Pins
 ----
@@ -232,7 +244,12 @@ The rails run east-west like M8, so M8 feeds them only through the vertical
 M5 straps. Via stacks run from M8 down to the strip straps, to the banks' M5
 supply straps and to the M5 grid over our own SRAMs. The M5 to M8 and M8 to
 M9 vias use a 0.114 um cut pitch, because pdngen's default arrays break the
-deck's cut spacing above M6. Signals route on M2 to M7, and over the banks only
+deck's cut spacing above M6. The stacks to the banks' straps and to the
+macros' M5 grid keep three rows of cuts (0.28 um on M6, about five M6
+tracks), so that the crossbar's M6 trunks pass them (run
+``top-crossbar-m6``). The grid builder drops the 100 stacks where an M8
+strap covers only the end of a bank strap; every supply shape stays
+connected. Signals route on M2 to M7, and over the banks only
 on M6 and M7.
 
 The drop is judged against the chip's bumps. Each rail has its own 50 um
