@@ -106,3 +106,81 @@ The picture draws in red every gcell that the stage's route of run
 the placement of ``top-lane4`` (``scripts/congestion_map.py``). Besides the
 lane, the overflow over the banks stands in short vertical dashes: the
 columns of the bank straps' via stacks, under the M8 straps.
+
+Rebuild on the bank views of run ``bank-pin-edge``
+---------------------------------------------------
+
+``build/top`` was built again from synthesis with these changes (synthesis
+and placement unchanged otherwise):
+
+.. code-block:: text
+
+   placement: 29,858 cells, setup +2.7 ps at SS (placement parasitics)
+              1,385 cells moved off the bank cluster, 1,086 into the lane
+              congestion estimate (ten rounds, no adjustment): 110 overflows, setup -50.6 ps
+   tree:      317 clock gate copies; flops 407.4 to 517.6 ps at SS, mean 466.2
+              bank clock pins 214.2 to 216.5 ps at SS, 128.2 to 129.9 ps at FF
+              setup +14.2 ps at SS, hold -2.3 ps at FF (placement parasitics)
+
+The two reset paths of run ``top-spine-lane`` to the request readies are
+gone from the worst paths after the tree.
+
+The stage's global route (twenty rounds, 33 min) came to 21 overflows (9 on
+M6), but setup read -747.8 ps at SS, and the repair that follows had not
+printed its first line after 45 minutes, so it was stopped. A copy of the
+route written before repair shows the cause: 7,825 flop clock pins arrive
+after 600 ps at SS, against at most 517.6 ps after the tree, since the
+clock trunk's nets were laid on the low metals (``clock_centre`` BUFx24,
+49.4 fF, 202.3 ps), and long data nets were too (``wire14390`` BUFx16f,
+67.0 fF, 526.9 ps):
+
+.. code-block:: text
+
+   u_ingress.ds_hole_u[2]/CLK   clock at 798.5 ps
+     -> place12424 BUFx5 (82.2 fF) -> wire14390 BUFx16f (67.0 fF, 526.9 ps) -> place12423 (253.6 ps)
+     -> ... -> _41431__split7/ENA            slack -747.8 ps
+
+Three scratch routes of the same tree followed, each to its first
+parasitics without repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - rounds
+     - overflow (M6)
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - hold at SS (ps)
+   * - stage settings, clock on M4 to M7
+     - 20
+     - 21 (9)
+     - -747.8
+     - -15.8
+     - +12.0
+   * - clock trunk on M6 and M7, critical 10% first, resistance-aware
+     - 20
+     - 154 (135)
+     - -321.8
+     - -22.7
+     - -14.4
+   * - the same
+     - 8
+     - 1,601 (1,448)
+     - -42.7
+     - -47.4
+     - -41.3
+   * - the router's other engine (``-use_cugr``), clock on M6 and M7
+     - 20
+     - 35,700 wire overflow
+     - -1,253.2
+     - -4.1
+     - +4.6
+
+More rounds cost timing on every setting: the rounds detour nets without
+regard to their slack. The eight-round route keeps the clock in place
+(launch at 563.6 ps on its worst path) and fails only on clock-gate
+enables and the merge's lookup data, by at most 42.7 ps. Its overflow lies
+along the lane (740 at the spine's height), beside it over the banks (446
+at y 160 to 170 um, where M6 counts half its tracks) and in the west
+strip. The stage now runs these settings with eight rounds.

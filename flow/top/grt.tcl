@@ -9,7 +9,11 @@ read_sdc $project_dir/constraints/lwaftr_top_func.sdc
 set_propagated_clock [all_clocks]
 set_top_wire_rc
 set_dont_use $top_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The clock's trunk and branch nets (not its leaves) stay on M6 and M7: on
+# M4 to M7 the route laid the trunk on the low metals, and 7,825 flop clock
+# pins arrived after 600 ps at SS against at most 517.6 ps after the tree
+# (run top-crossbar-m6).
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 proc report_stage {stage} {
   foreach {corner side} {ss max ff min ss min} {
@@ -53,14 +57,16 @@ foreach band [list [list $spine_south [ord::dbu_to_microns $lane_bottom]] \
 }
 
 # global route
-# The router's fifty rip-up rounds took over an hour on the spine lane and
-# had not converged after 18 (run top-spine-lane). With M6 counted as above
-# the same placement came to 180 overflows in twelve rounds of about a
-# minute, 157 of them in the lane (run top-crossbar-m6). Twenty rounds are
-# allowed; the router stops once none is left, and what is left is reported
-# here and left to the detailed router.
+# Rip-up rounds trade overflow for detours of the critical nets: on the same
+# tree, twenty rounds left 21 overflows at -747.8 ps, and with the clock on
+# M6 and M7, the critical tenth of the nets routed first and resistance-aware
+# layer assignment, twenty rounds left 154 at -321.8 ps and eight rounds
+# 1,601 at -42.7 ps (run top-crossbar-m6). Eight rounds are run. Of what is
+# left, a quarter lies over the banks, where the router counts half of M6's
+# tracks (see above), and the rest along the lane; the detailed router takes
+# it from there.
 pin_access
-global_route -congestion_iterations 20 -allow_congestion \
+global_route -congestion_iterations 8 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
