@@ -184,3 +184,35 @@ enables and the merge's lookup data, by at most 42.7 ps. Its overflow lies
 along the lane (740 at the spine's height), beside it over the banks (446
 at y 160 to 170 um, where M6 counts half its tracks) and in the west
 strip. The stage now runs these settings with eight rounds.
+
+.. image:: images/lwaftr_top_congestion_crossbar.png
+   :width: 480
+
+The picture draws the overflow of the eight-round route over the placement
+of ``build/top``: the lane, two rows over the east banks at the height of
+the prefix register files' far edges, and single gcells elsewhere.
+
+Repair on the global route's parasitics
+---------------------------------------
+
+On the stage's route, ``repair_design`` had not printed its first line
+after 30 minutes and was stopped. A scratch repair of the same route
+without it took a minute: setup repair reached +10.5 ps with five Vt
+swaps, hold repair cleared 348 endpoints at FF (-47.4 ps) with 102 buffers
+and 54 resizes, and ended at +10.0 ps at FF, +22.5 ps hold at SS and
+-159.7 ps setup at SS, read before the new buffers' nets were routed. The
+stage now runs setup and hold repair only, since slew and load were
+repaired after the tree.
+
+The global route's drive check still lists the scan-enable net at the
+split clock gates' SE pins, up to 1,452.4 ps of slew against 320 ps
+(``_41437__split12/SE``): that net is not yet a buffered tree.
+
+What was not run
+----------------
+
+No detailed route, extraction, GDS or sign-off has finished on this
+floorplan, and every figure above is an estimate on the SRAMs' typical-only
+views. The probes of the first table used the placement of run
+``top-spine-lane`` on the older bank views; the routes of the second table
+and the stage used ``build/top`` on the views of run ``bank-pin-edge``.

@@ -74,7 +74,9 @@ report_stage "global route"
 # repair on the global route's parasitics
 set setup_margin 10
 set hold_margin 10
-repair_design
+# No repair_design here: slew and load were repaired after the tree, and on
+# the global route's parasitics it had not finished its first pass after 30
+# minutes, while setup and hold repair took a minute (run top-crossbar-m6).
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -17,9 +17,9 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
-has been rebuilt on a new spine to its global route (run `top-spine-lane`),
-on the bank views before that run, and has no detailed route, GDS or
-sign-off on this floorplan. Its last full sign-off (`top-signoff`) is of
+has been rebuilt on the bank's signed-off views to its global route (run
+`top-crossbar-m6`), and has no detailed route, GDS or sign-off on this
+floorplan. Its last full sign-off (`top-signoff`) is of
 the earlier layout. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
@@ -28,23 +28,23 @@ the earlier layout. See Status.
 
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
 views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
-top's placement and tree from run `top-spine-lane` (commits e5678db to
-6a589c6), and the top's sign-off figures from run `top-signoff` (commit
+top's placement, tree and global route from run `top-crossbar-m6` (commits d9e4745
+to the commit of its record), and the top's sign-off figures from run `top-signoff` (commit
 fda5c98, the earlier floorplan and tree). Timing before detailed routing
 uses estimated parasitics and the SRAMs' typical-only views (with a 10%
 derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top -37.3 ps after the tree (estimate, two reset paths; every other path +21.4 ps or better) and -856.6 ps at global route (not converged); last top sign-off -299.8 ps | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top +7.2 ps after the tree (estimate); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-spine-lane`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree and -42.7 ps at global route before repair (estimates, 1,601 overflows left); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree and -47.4 ps at global route before repair (estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
-| top outline | square, channels at most 10 um, at most 133,000 um2 | 363.96 um square (132,467 um2); spine 10 um, column gap 4 um | `top-spine-lane` |
-| clock tree | clock slew 60 ps, port skew 50 ps | bank: the clocks check passes, insertion 243.8 to 294.8 ps at SS and 143.8 to 192.1 ps at FF; top: bank clock pins within 2.8 ps, top flops 404.3 to 543.8 ps at SS after the tree (estimate) | `bank-pin-edge`, `top-spine-lane` |
-| SLVT share | at most 25% of cells per level | bank 10.7% (6,238 of 58,101 cell instances in the final netlist of run `bank-pin-edge`, fillers and taps included); top 3.5% placed | `bank-pin-edge`, `top-spine-lane` |
-| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,853 placed | `bank-pin-edge`, `top-spine-lane` |
+| top outline | square, channels at most 10 um, at most 133,000 um2 | 363.96 um square (132,467 um2); spine 10 um, column gap 4 um | `top-crossbar-m6` |
+| clock tree | clock slew 60 ps, port skew 50 ps | bank: the clocks check passes, insertion 243.8 to 294.8 ps at SS and 143.8 to 192.1 ps at FF; top: bank clock pins 214.2 to 216.5 ps at SS, top flops 407.4 to 517.6 ps at SS after the tree (estimate) | `bank-pin-edge`, `top-crossbar-m6` |
+| SLVT share | at most 25% of cells per level | bank 10.7% (6,238 of 58,101 cell instances in the final netlist of run `bank-pin-edge`, fillers and taps included); top 3.0% after the tree | `bank-pin-edge`, `top-crossbar-m6` |
+| cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,858 placed and 36,289 after the tree | `bank-pin-edge`, `top-crossbar-m6` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
 | routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-pin-edge`, `top-route` |
 | static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top not measured; sum not measured | `bank-pin-edge`, `top-signoff` |
@@ -90,16 +90,21 @@ Open (each has a row in `signoff/pending`):
 - Bank views: four of the bank's M5 supply straps now end at y 6.23 um in
   its abstract (they lie over the widened keep-outs). The top reaches the
   others as before, and the top has not yet been built on these views.
-- Top (run `top-spine-lane`): the spine keeps one lane of rows for the
-  clock trunk and repeaters, and the merge and prefix logic is held in the
-  east strip. After the tree, setup is -37.3 ps (two reset paths to the
-  request readies) and hold +7.2 ps at FF, estimates. The global route
-  does not converge: after 10 rounds 3,645 overflows remain, 3,248 of them
-  on M6 along the spine, and setup reads -856.6 ps, because the router
-  detours the T0 nets that reach all four banks (142 fF on one key bit).
-  Next are planned M6 trunks over the banks for the crossbar and a
-  repeater per bank column on the four-bank nets. No detailed route,
-  extraction or sign-off has run on this floorplan.
+- Top (run `top-crossbar-m6`, rebuilt on the bank views of run
+  `bank-pin-edge`): setup +14.2 ps at SS and hold -2.3 ps at FF after the
+  tree (estimates; the reset paths of run `top-spine-lane` are gone). The
+  global router had been kept off M6 over the banks by its own halving of
+  M6 over the banks' M5 obstruction, with the kit's 0.15 on top, and by the
+  power grid's 1.6 um via stacks on every bank strap: M6 and M7 now route
+  without the extra 0.15 and the stacks keep three rows of cuts. Twenty
+  rounds then left 21 overflows but -747.8 ps, from a clock trunk laid on
+  the low metals; with the trunk on M6 and M7, critical nets first and
+  resistance-aware layers, eight rounds leave 1,601 overflows (a quarter
+  over the banks, where the router counts half of M6, the rest along the
+  lane) at -42.7 ps setup and -47.4 ps hold at FF before repair. No
+  detailed route, extraction or sign-off has finished on this floorplan.
+  The scan-enable net to the split clock gates still reaches 1.45 ns of
+  slew on the global route.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
