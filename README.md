@@ -28,8 +28,8 @@ the earlier layout. See Status.
 
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
 views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
-top's placement, tree and global route from run `top-crossbar-m6` (commits d9e4745
-to the commit of its record), and the top's sign-off figures from run `top-signoff` (commit
+top's placement, tree and global route from run `top-crossbar-m6` (flow of commits d9e4745
+to 9f2a2d7), and the top's sign-off figures from run `top-signoff` (commit
 fda5c98, the earlier floorplan and tree). Timing before detailed routing
 uses estimated parasitics and the SRAMs' typical-only views (with a 10%
 derate), so it is an estimate.
