@@ -208,6 +208,16 @@ The global route's drive check still lists the scan-enable net at the
 split clock gates' SE pins, up to 1,452.4 ps of slew against 320 ps
 (``_41437__split12/SE``): that net is not yet a buffered tree.
 
+The stage run with these settings reproduced the scratch route exactly
+(1,601 overflows, -42.7 ps, -47.4 ps) and its setup repair (+10.5 ps, five
+Vt swaps). The incremental global route that follows the hold repair,
+which reroutes the repaired nets, had not finished 50 minutes later
+(started about 21:10, still running at 22:01), so the stage has not yet
+written ``grt.odb``. With overflow left, that step seems to run the rip-up
+rounds again over the whole congested route; it is the next thing to fix,
+by routing only the repaired nets or by repairing hold after the detailed
+route.
+
 What was not run
 ----------------
 

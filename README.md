@@ -103,8 +103,10 @@ Open (each has a row in `signoff/pending`):
   over the banks, where the router counts half of M6, the rest along the
   lane) at -42.7 ps setup and -47.4 ps hold at FF before repair. No
   detailed route, extraction or sign-off has finished on this floorplan.
-  The scan-enable net to the split clock gates still reaches 1.45 ns of
-  slew on the global route.
+  The stage's incremental route after hold repair had not finished after
+  50 minutes, so no `grt.odb` of this floorplan exists yet. The
+  scan-enable net to the split clock gates still reaches 1.45 ns of slew
+  on the global route.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
