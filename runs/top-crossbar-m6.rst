@@ -218,6 +218,13 @@ rounds again over the whole congested route; it is the next thing to fix,
 by routing only the repaired nets or by repairing hold after the detailed
 route.
 
+A scratch in its place, on the same route: setup and hold repair as in the
+stage, legalization, then a full global route with the same eight rounds
+(seven minutes), gave 1,816 overflows, setup -197.9 ps at SS, hold +9.1 ps
+at FF and +20.4 ps at SS. The reroute moves other nets as well and gives
+back the setup that the eight rounds had kept, so it is not taken into the
+stage.
+
 What was not run
 ----------------
 
