@@ -131,9 +131,15 @@ foreach gate [$block getInsts] {
 utl::info FLW 209 "$gate_clones clock gate copies, at most $gate_group flops each."
 detailed_placement
 
-# The enables now fan out to every copy.
+# The enables now fan out to every copy. The scan enable is released for
+# this repair as at placement: under case analysis it is a constant, which
+# repair_design leaves alone, and the copies' SE pins then hung unbuffered on
+# the placement's tree, up to 1,452.4 ps of slew at global route against
+# 320 ps (run top-crossbar-m6).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Trunk

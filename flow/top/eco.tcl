@@ -24,6 +24,10 @@ proc report_stage {stage} {
 report_stage "routed"
 set swaps [eco_vt_swaps ss 3]
 utl::info FLW 214 "ECO: $swaps Vt swaps."
+# hold at FF, as in the bank: cells on paths under 8 ps go one flavour
+# slower where their setup slack at SS stays above 40 ps
+set hold_swaps [eco_hold_vt_swaps ff 8 40 3]
+utl::info FLW 215 "ECO: $hold_swaps hold Vt swaps."
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -84,9 +84,17 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
+# The incremental route takes every setting anew: without them it ran the
+# default fifty rip-up rounds without resistance-aware layers over the whole
+# congested route, and had not finished after 50 minutes (run
+# top-crossbar-m6). It gets the first route's settings, and few rounds, so
+# that it routes the repaired nets and leaves the rest of the route as it is.
+# TOP_GRT_INC_ROUNDS overrides the count for a scratch run.
+set inc_rounds [expr {[info exists ::env(TOP_GRT_INC_ROUNDS)] ? $::env(TOP_GRT_INC_ROUNDS) : 2}]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations $inc_rounds -critical_nets_percentage 10 \
+  -resistance_aware -allow_congestion -congestion_report_file $reports_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "global route after repair"
 check_placement -verbose
