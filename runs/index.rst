@@ -369,6 +369,22 @@ Top
      - 3,645 after 10 rounds (3,248 on M6 along the spine)
      - –
      - 363.96 um square, 29,853 cells placed, 330 gate copies
+   * - ``top-crossbar-m6``, M6 and M7 counted whole over the banks, three rows of cuts in the bank straps' stacks, clock trunk on M6 and M7
+     - placement, clock tree and repair, global route (8 and 20 rounds); incremental route after repair not finished
+     - +14.2 after the tree, -42.7 at global route (8 rounds), -747.8 (20 rounds)
+     - –
+     - -2.3 at FF after the tree, -47.4 at global route
+     - 1,601 after 8 rounds, 21 after 20
+     - –
+     - 363.96 um square, 29,858 cells placed, 36,289 after the tree
+   * - ``top-grt-repair``, rebuilt from synthesis; scan enable repaired after the gate copies, incremental routes with the first route's settings, electrical repair on the global route
+     - global route and repair; detailed route stopped in its second iteration
+     - +2.4 after repair (stage), -114.4 with electrical repair (scratch ``probe-g2``)
+     - –
+     - -18.3 at FF (stage), +10.0 (``probe-g2``)
+     - 1,621 after 8 rounds, 172 after 20
+     - 22,491 after the first iteration
+     - 363.96 um square, 36,447 cells after repair (stage)
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions

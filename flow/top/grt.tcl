@@ -66,7 +66,8 @@ foreach band [list [list $spine_south [ord::dbu_to_microns $lane_bottom]] \
 # tracks (see above), and the rest along the lane; the detailed router takes
 # it from there.
 pin_access
-global_route -congestion_iterations 8 -critical_nets_percentage 10 -resistance_aware -allow_congestion \
+set rounds [expr {[info exists ::env(TOP_GRT_ROUNDS)] ? $::env(TOP_GRT_ROUNDS) : 8}]
+global_route -congestion_iterations $rounds -critical_nets_percentage 10 -resistance_aware -allow_congestion \
   -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route"
@@ -74,29 +75,63 @@ report_stage "global route"
 # repair on the global route's parasitics
 set setup_margin 10
 set hold_margin 10
-# No repair_design here: slew and load were repaired after the tree, and on
-# the global route's parasitics it had not finished its first pass after 30
-# minutes, while setup and hold repair took a minute (run top-crossbar-m6).
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
-# The incremental route takes every setting anew: without them it ran the
-# default fifty rip-up rounds without resistance-aware layers over the whole
-# congested route, and had not finished after 50 minutes (run
-# top-crossbar-m6). It gets the first route's settings, and few rounds, so
-# that it routes the repaired nets and leaves the rest of the route as it is.
+proc repair_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent 20
+  set_dont_use $::hold_cells
+  set_case_analysis 0 [get_ports scan_en]
+}
+# The incremental routes take every setting anew: without them the one after
+# repair ran the default fifty rip-up rounds without resistance-aware layers
+# over the whole congested route, and had not finished after 50 minutes (run
+# top-crossbar-m6). Each gets the first route's settings and few rounds, so
+# that it routes the repaired nets and leaves the rest of the route as it is;
+# two rounds and five gave the same route (run top-grt-repair).
 # TOP_GRT_INC_ROUNDS overrides the count for a scratch run.
 set inc_rounds [expr {[info exists ::env(TOP_GRT_INC_ROUNDS)] ? $::env(TOP_GRT_INC_ROUNDS) : 2}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_iterations $inc_rounds -critical_nets_percentage 10 \
-  -resistance_aware -allow_congestion -congestion_report_file $reports_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
+proc route_repaired {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $::inc_rounds -critical_nets_percentage 10 \
+    -resistance_aware -allow_congestion -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+# Slew and load. The resizer reroutes each net it changes with the router's
+# last settings: with the eight rounds of the first route it had not
+# finished its first pass after 30 minutes (run top-crossbar-m6); with one
+# round it took 7 minutes and brought the worst slew from 666.7 ps to
+# 370.0 ps, and 285 pins over the limit to 84 (run top-grt-repair). The
+# margin aims below the limit, since the router's rounds lengthen some of the
+# nets again. The scan enable is released, as at placement.
+grt::set_congestion_iterations 1
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+# Its buffers over the banks are legalized and routed before the timing
+# repair reads them: legalized only after the hold repair, 396 cells moved
+# off the bank cluster (265 into the lane, 131 to the strips), and setup fell
+# to -114.4 ps with 86 pins over the slew limit again (run top-grt-repair).
+route_repaired $reports_dir/route_congestion_electrical.rpt
+report_stage "global route after electrical repair"
+
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+route_repaired $reports_dir/route_congestion_repair.rpt
+report_stage "global route after timing repair"
+# The incremental route moves other nets as well: on the first such route,
+# hold at FF went from +2.0 ps to -18.3 ps on configuration inputs (run
+# top-grt-repair). Hold is therefore repaired once more on the new routes.
+repair_hold
+route_repaired $reports_dir/route_congestion_repair2.rpt
 report_stage "global route after repair"
 check_placement -verbose
 write_db $build_dir/grt.odb
 
+
+# slew and load left on the global route, scan enable released
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports_dir/grt_drv.rpt
+set_case_analysis 0 [get_ports scan_en]

@@ -33,7 +33,7 @@ if {[info exists ::env(TOP_ROUTE_ITER)]} {
   lappend route_args -droute_end_iter $::env(TOP_ROUTE_ITER)
 }
 detailed_route -output_drc $reports_dir/route_drc.rpt \
-  -drc_report_iter_step [env_or TOP_ROUTE_REPORT_STEP 4] -verbose 1 {*}$route_args
+  -drc_report_iter_step [env_or TOP_ROUTE_REPORT_STEP 1] -verbose 1 {*}$route_args
 utl::info FLW 212 "Detailed route leaves [detailed_route_num_drvs] violations."
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
