@@ -126,8 +126,31 @@ Detailed route of the eight-round route
    iteration 1: 15,075 at 40% after about 28 min
 
 It was stopped there: at that rate the route needs several hours and would
-not finish in the session. A second first iteration on the route of
-``probe-g2`` (``TOP_ROUTE_ITER``) gave 24,157 violations.
+not finish in the session. A first iteration alone on the route of
+``probe-g2`` (``TOP_ROUTE_ITER=0``, 37 min) gave 24,157 violations, and its
+report shows where they lie:
+
+.. code-block:: text
+
+   by region: spine 9,650   east strip 8,783   west strip 5,460   over the banks 264
+   by type:   end-of-line keep-out 7,055, rechecks 6,004, shorts 4,032,
+              metal spacing 3,650, cut spacing 1,980, end-of-line spacing 1,094
+   by layer:  M2 4,834, M5 4,258, M6 4,023, M4 3,409, M3 2,974, M7 2,285
+   east strip, x 310 to 340 um: 8,710 of 8,783; y 160 to 200 um: 3,575
+   west strip: y 100 to 260 um, 5,428 of 5,460
+
+.. image:: images/lwaftr_top_drc_iter0.png
+   :width: 480
+
+The picture (``DRC=1 scripts/congestion_map.py`` over the stage's
+placement) draws each marker at least 1 um wide. Besides the spine, the
+markers cover the strips' cells wherever they stand: the global placement
+keeps them in a band about the spine's height, y 90 to 280 um in the west
+strip and the narrow column between the banks and the east register files,
+and leaves the rest of the strips' rows empty, at 20 to 26% utilization of
+the rows overall. The global route counted those bands as routable (few
+overflows there), while pin access and the crossbar's nets arriving from the
+spine fill their M2 to M5. Over the banks the route is nearly clean.
 
 ECO on a routed database
 ------------------------
@@ -149,3 +172,35 @@ The same stage with twenty rounds (``TOP_GRT_ROUNDS=20``, scratch
 ``probe-g3``) left 172 overflows at -178.2 ps setup and -37.7 ps hold at FF
 before repair; its ``repair_design`` had not passed its first line after
 35 minutes and it was stopped.
+
+Changes and what ran them
+-------------------------
+
+- ``flow/top/cts.tcl``: scan enable released for the repair after the gate
+  copies (commit 32f3067; in every run above).
+- ``flow/top/grt.tcl``: incremental routes with the first route's settings
+  (32f3067; the stage run and every scratch); electrical repair with the
+  router held to one round, hold repaired again after the first
+  incremental route (48ca6ec; ``probe-g2``); the electrical repair's
+  buffers legalized and routed before timing repair (48ca6ec; not in
+  ``probe-g2``, first run in the scratches below).
+- ``flow/top/route.tcl``: a violation report after every iteration.
+- ``flow/top/eco.tcl``: hold Vt swaps at FF, as in the bank (not yet run on
+  the top).
+- ``flow/top/place.tcl``: a buffer for each bank output in the lane beside
+  its pin (648 buffers), and ``TOP_PLACE_DENSITY`` for a scratch placement.
+
+Still running at the end of the session, each from the stage's floorplan
+with the committed scripts: ``probe-ob`` (placement with the bank output
+buffers, tree, global route, a first detailed-route iteration) and
+``probe-d40`` (the same with placement density 0.40). ``probe-ob``'s
+placement gave setup +3.3 ps at SS, and -82.8 ps on the placement's own
+congestion estimate (ten rounds, no adjustment) against -50.6 ps without
+the buffers; after the tree +14.1 ps at SS and -2.3 ps at FF.
+
+What was not run
+----------------
+
+No detailed route finished, so there is no extraction, GDS, ECO or sign-off
+of this floorplan; every slack above is an estimate on the global route's
+or the placement's parasitics.

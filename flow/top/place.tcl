@@ -30,7 +30,9 @@ foreach blockage [$block getBlockages] {
     lappend island_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+# TOP_PLACE_DENSITY overrides the target density for a scratch run.
+set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.60}]
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
 
 # East units
 # The merge (T6) and the prefix stage (T7, T8) belong in the east strip, and
@@ -107,7 +109,7 @@ foreach inst $east_units {
   }
 }
 utl::info FLW 231 "[llength $moved] of [llength $east_units] merge, prefix and T5 cells moved to the east strip."
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
@@ -117,6 +119,43 @@ foreach blockage $island_blockages {
 
 # Scan chains
 stitch_top_chains
+
+# Bank output buffers
+# A bank's outputs are weak: its view gives 520 ps from the clock at 1.4 fF
+# and 665 ps at 46 fF at SS, with 331 ps of slew. The placement put each
+# output's first repeater where the net's other pins lie, often in a strip:
+# on the global route of run top-grt-repair the worst setup path (-114.4 ps)
+# left u_bank1/up_res_valid through 41.5 fF of detoured wire to a repeater
+# 123 um away, 653 ps after the bank's clock. Each bank output therefore
+# drives a buffer of its own in the lane's row next to its pin, about 3 um
+# away, on a net that the resizer leaves alone; the buffer itself may be
+# resized.
+set out_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+lassign [spine_lane] lane_left lane_right lane_bottom lane_top
+set out_buffers 0
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set bank_inst [$block findInst $bank]
+  foreach iterm [$bank_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name bank_out_buffer[incr out_buffers]
+    set buffer [odb::dbInst_create $block $out_buffer $name]
+    set stub [odb::dbNet_create $block ${name}_pin]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    set row_y [expr {$y > $lane_top ? $lane_top - [$out_buffer getHeight] : $lane_bottom}]
+    set row_x [expr {min(max($x - [$out_buffer getWidth] / 2, $lane_left), $lane_right - [$out_buffer getWidth])}]
+    $buffer setLocation $row_x $row_y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_nets [$stub getName]]
+  }
+}
+utl::info FLW 232 "$out_buffers bank outputs buffered in the lane."
 
 # Electrical repair
 # The scan enable is released here, so it gets a port buffer and a buffer

@@ -17,8 +17,9 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
-has been rebuilt on the bank's signed-off views to its global route (run
-`top-crossbar-m6`), and has no detailed route, GDS or sign-off on this
+has been rebuilt on the bank's signed-off views to its global route and a
+first detailed-route iteration (run `top-grt-repair`, 22,491 router
+violations), and has no finished detailed route, GDS or sign-off on this
 floorplan. Its last full sign-off (`top-signoff`) is of
 the earlier layout. See Status.
 
@@ -28,16 +29,18 @@ the earlier layout. See Status.
 
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
 views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
-top's placement, tree and global route from run `top-crossbar-m6` (flow of commits d9e4745
-to 9f2a2d7), and the top's sign-off figures from run `top-signoff` (commit
+top's placement and tree from run `top-crossbar-m6` (flow of commits d9e4745
+to 9f2a2d7; rebuilt with the same figures in run `top-grt-repair`), those of
+its global route and first detailed-route iteration from run
+`top-grt-repair` (flow of commits 32f3067 and 48ca6ec), and the top's sign-off figures from run `top-signoff` (commit
 fda5c98, the earlier floorplan and tree). Timing before detailed routing
 uses estimated parasitics and the SRAMs' typical-only views (with a 10%
 derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree and -42.7 ps at global route before repair (estimates, 1,601 overflows left); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree and -47.4 ps at global route before repair (estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, +2.4 ps after the global route's repair without electrical repair (stage) and -114.4 ps with it (scratch), 1,621 overflows (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-repair`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, -18.3 ps after the global route's repair (stage) and +10.0 ps with a second hold repair (scratch) (estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-repair`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -87,26 +90,27 @@ Closed:
 
 Open (each has a row in `signoff/pending`):
 
-- Bank views: four of the bank's M5 supply straps now end at y 6.23 um in
-  its abstract (they lie over the widened keep-outs). The top reaches the
-  others as before, and the top has not yet been built on these views.
-- Top (run `top-crossbar-m6`, rebuilt on the bank views of run
-  `bank-pin-edge`): setup +14.2 ps at SS and hold -2.3 ps at FF after the
-  tree (estimates; the reset paths of run `top-spine-lane` are gone). The
-  global router had been kept off M6 over the banks by its own halving of
-  M6 over the banks' M5 obstruction, with the kit's 0.15 on top, and by the
-  power grid's 1.6 um via stacks on every bank strap: M6 and M7 now route
-  without the extra 0.15 and the stacks keep three rows of cuts. Twenty
-  rounds then left 21 overflows but -747.8 ps, from a clock trunk laid on
-  the low metals; with the trunk on M6 and M7, critical nets first and
-  resistance-aware layers, eight rounds leave 1,601 overflows (a quarter
-  over the banks, where the router counts half of M6, the rest along the
-  lane) at -42.7 ps setup and -47.4 ps hold at FF before repair. No
-  detailed route, extraction or sign-off has finished on this floorplan.
-  The stage's incremental route after hold repair had not finished after
-  50 minutes, so no `grt.odb` of this floorplan exists yet. The
-  scan-enable net to the split clock gates still reaches 1.45 ns of slew
-  on the global route.
+- Top (runs `top-crossbar-m6` and `top-grt-repair`, on the bank views of
+  run `bank-pin-edge`, which rebuild byte for byte): setup +14.2 ps at SS
+  and hold -2.3 ps at FF after the tree (estimates). The global route's
+  capacity over the banks and its clock layers were fixed in run
+  `top-crossbar-m6`; eight rounds leave 1,621 overflows. Run
+  `top-grt-repair` made the global route's repair finish (the incremental
+  routes and the resizer had run fifty and eight rip-up rounds by default),
+  repaired the scan enable after the gate copies, and added an electrical
+  repair: no scan-enable pin is over the slew limit any more, 86 other
+  pins still are (worst 607.3 ps), setup reads -114.4 ps and hold +10.0 ps
+  at FF (scratch). The first detailed-route iteration leaves 22,491 to
+  24,157 violations, in the spine and in the strips' cell bands (9,650 in
+  the spine, 14,243 in the strips, 264 over the banks), and the second
+  runs about an hour: the route was stopped. The worst setup path leaves a
+  weak bank output through 41.5 fF of detoured wire. The flow now buffers
+  each bank output in the lane beside its pin and legalizes the electrical
+  repair's buffers before timing repair; a scratch with these changes and a
+  scratch with the strips' cells spread (placement density 0.40) were
+  running at the end of the session. A buffer ECO after the detailed route
+  costs a full detailed route here (the router started over on the bank),
+  so the routed ECO is held to Vt swaps.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
