@@ -156,6 +156,16 @@ over the banks every 5.4 um; they are now held to three rows of cuts (see
 Power grid). On the same placement the global route then came to 180
 overflows in twelve rounds, against 3,645 in ten.
 
+Each bank output drives a buffer of its own in the lane, in the row next to
+its pin, about 3 um away (648 buffers). A bank output is weak (520 ps from
+the clock at 1.4 fF and 665 ps at 46 fF at SS in the bank's view), and
+without these buffers the worst setup path at global route left
+``u_bank1/up_res_valid`` through 41.5 fF of detoured wire to a repeater
+123 um away in the east strip (run ``top-grt-repair``). The first
+detailed-route iteration left about as many violations in the strips' cell
+bands as in the spine (same run): the strips' placement density is the next
+thing judged there.
+
 Pins
 ----
 
