@@ -190,13 +190,34 @@ Changes and what ran them
 - ``flow/top/place.tcl``: a buffer for each bank output in the lane beside
   its pin (648 buffers), and ``TOP_PLACE_DENSITY`` for a scratch placement.
 
-Still running at the end of the session, each from the stage's floorplan
-with the committed scripts: ``probe-ob`` (placement with the bank output
-buffers, tree, global route, a first detailed-route iteration) and
-``probe-d40`` (the same with placement density 0.40). ``probe-ob``'s
-placement gave setup +3.3 ps at SS, and -82.8 ps on the placement's own
-congestion estimate (ten rounds, no adjustment) against -50.6 ps without
-the buffers; after the tree +14.1 ps at SS and -2.3 ps at FF.
+Scratch ``probe-ob`` ran the committed scripts of commit d5a92b8 from the
+stage's floorplan (placement with the bank output buffers, tree, global
+route with every change above):
+
+.. code-block:: text
+
+   placement: 648 bank outputs buffered, setup +3.3 ps at SS
+              (-82.8 ps on the placement's congestion estimate, against -50.6 ps without them)
+   tree:      setup +14.1 ps at SS, hold -2.3 ps at FF
+   route:     1,561 overflows (1,407 on M6), setup -10.5 ps, hold -5.7 ps at FF (before repair;
+              -27.7 ps and +2.0 ps without the buffers)
+   electrical repair: 462 pins, 189 resized, 392 buffers; legalized and routed:
+              setup -36.8 ps, hold -79.6 ps at FF
+   setup repair: 15 endpoints, 7 Vt swaps; hold repair: 464 endpoints, 155 buffers
+   after the incremental route: setup -105.8 ps at SS, hold -4.0 ps at FF, +22.2 ps at SS
+   second hold repair: 149 endpoints; unchanged after the second route
+   52 pins over the slew limit (worst wire13823/A, 566.2 ps)
+
+The output buffers took 17 ps off the first route's setup. As in
+``probe-g2``, setup falls by about 70 ps in the incremental route that
+follows setup repair, so the repair's gains do not survive the reroute of
+a route with overflow; which nets the reroute moves has not been read yet.
+
+Still running at the end of the session: ``probe-ob``'s first
+detailed-route iteration, and ``probe-d40`` (the same with placement
+density 0.40). ``probe-d40``'s placement spreads the west strip's cells from
+y 90 to 280 um to y 65 to 295 um, at a cost: 31,423 cells and setup
+-40.3 ps at SS (-73.3 ps on the congestion estimate).
 
 What was not run
 ----------------

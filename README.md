@@ -106,9 +106,11 @@ Open (each has a row in `signoff/pending`):
   runs about an hour: the route was stopped. The worst setup path leaves a
   weak bank output through 41.5 fF of detoured wire. The flow now buffers
   each bank output in the lane beside its pin and legalizes the electrical
-  repair's buffers before timing repair; a scratch with these changes and a
-  scratch with the strips' cells spread (placement density 0.40) were
-  running at the end of the session. A buffer ECO after the detailed route
+  repair's buffers before timing repair: with both (scratch `probe-ob`)
+  the first route reads -10.5 ps instead of -27.7 ps, but setup falls to
+  -105.8 ps in the incremental route after setup repair (hold -4.0 ps at
+  FF, 52 pins over the slew limit). A scratch with the strips' cells spread
+  (placement density 0.40) was running at the end of the session. A buffer ECO after the detailed route
   costs a full detailed route here (the router started over on the bank),
   so the routed ECO is held to Vt swaps.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
