@@ -208,10 +208,23 @@ route with every change above):
    second hold repair: 149 endpoints; unchanged after the second route
    52 pins over the slew limit (worst wire13823/A, 566.2 ps)
 
-The output buffers took 17 ps off the first route's setup. As in
-``probe-g2``, setup falls by about 70 ps in the incremental route that
-follows setup repair, so the repair's gains do not survive the reroute of
-a route with overflow; which nets the reroute moves has not been read yet.
+The output buffers took 17 ps off the first route's setup. The setup
+miss after the repair is no longer a bank path but one that the hold repair
+made, on the configuration inputs (input delay 550 ps late and 0 ps early):
+
+.. code-block:: text
+
+   clock 603.4 + input delay 550.0                   1153.4 ps
+   cfg_in_data[56] -> hold16911 HB4xp67 (2.6 fF)      128.3 ps
+   -> wire847 BUFx16f                                  49.9 ps
+   -> hold20152 HB4xp67 (10.6 fF, 191.6 ps slew)      197.6 ps
+   -> place13182 BUFx3 -> u_engine.u_rx.packet_beat1[56]/D   1634.0 ps, slack -105.8 ps
+
+Two hold cells give 326 ps at SS on a path whose hold needs about 65 ps at
+FF. The hold repair keeps 10 ps of setup margin on its own estimate, but
+the second hold cell drives 10.6 fF after the incremental route. The next
+ones are the same inputs, ``core_rst_n`` (-74.5 ps) and clock-gate enables
+(-59.3 ps). The hold repair on these inputs is the next thing to bound.
 
 Still running at the end of the session: ``probe-ob``'s first
 detailed-route iteration, and ``probe-d40`` (the same with placement

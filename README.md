@@ -107,9 +107,10 @@ Open (each has a row in `signoff/pending`):
   weak bank output through 41.5 fF of detoured wire. The flow now buffers
   each bank output in the lane beside its pin and legalizes the electrical
   repair's buffers before timing repair: with both (scratch `probe-ob`)
-  the first route reads -10.5 ps instead of -27.7 ps, but setup falls to
-  -105.8 ps in the incremental route after setup repair (hold -4.0 ps at
-  FF, 52 pins over the slew limit). A scratch with the strips' cells spread
+  the first route reads -10.5 ps instead of -27.7 ps, but the hold repair
+  then puts two hold cells (326 ps at SS) on configuration inputs that need
+  about 65 ps at FF, and setup ends at -105.8 ps (hold -4.0 ps at FF, 52
+  pins over the slew limit). A scratch with the strips' cells spread
   (placement density 0.40) was running at the end of the session. A buffer ECO after the detailed route
   costs a full detailed route here (the router started over on the bank),
   so the routed ECO is held to Vt swaps.
