@@ -137,11 +137,56 @@ report_branches "global route"
 set setup_margin 10
 set hold_margin 10
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold cells sized down
+# The hold repair takes the largest hold cell wherever it fits the setup
+# margin by its own estimate, which leaves out the slow edge that the cell
+# gives its load. On configuration inputs it put HB4 cells (81 ps at FF)
+# where about 14 ps were missing; at SS each then took 197 ps with a 249 ps edge
+# into a long wire, and six of them set the worst setup slack, -22.5 ps,
+# while their hold slack at FF was 83 ps (run top-route-full). Each hold
+# cell whose output misses the setup margin therefore takes the first of a
+# plain buffer and the smaller hold cells of its flavour that keeps its hold
+# slack at the margin (scan enable released, as for the repair) and gains
+# setup. On that global route the six went to HB1 or BUFx2, and setup came
+# to +1.3 ps with hold +10.0 ps at FF.
+proc trim_hold_cells {setup_margin hold_margin} {
+  set trimmed 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [get_property $out slack_max]
+    if {$setup >= $setup_margin} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      continue
+    }
+    set candidates [list BUFx2_ASAP7_75t_$vt]
+    for {set smaller 1} {$smaller < $size} {incr smaller} {
+      lappend candidates HB${smaller}xp67_ASAP7_75t_$vt
+    }
+    set kept 1
+    foreach candidate $candidates {
+      replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+      if {[get_property $out slack_min] >= $hold_margin && [get_property $out slack_max] > $setup} {
+        set kept 0
+        incr trimmed
+        break
+      }
+    }
+    if {$kept} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  return $trimmed
+}
+
 proc repair_hold {} {
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -max_buffer_percent 20
   set_dont_use $::hold_cells
+  utl::info FLW 219 "[trim_hold_cells $::setup_margin $::hold_margin] hold cells sized down for setup."
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -161,6 +206,19 @@ set_case_analysis 0 [get_ports scan_en]
 # off the bank cluster (265 into the lane, 131 to the strips), and setup fell
 # to -114.4 ps with 86 pins over the slew limit again (run top-grt-repair).
 route_repaired $reports_dir/route_congestion_electrical.rpt
+# Legalization moves those buffers off the banks, which lengthens the wires
+# into them: after it, 48 pins were over the slew limit (worst 459.4 ps),
+# most of them repeater inputs between the strips and the lane (run
+# top-grt-clock, scratch probe-full). A second pass repairs them on the
+# legalized and routed nets.
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 220 "[sta::max_slew_violation_count] pins over the slew limit after the first electrical repair."
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+route_repaired $reports_dir/route_congestion_electrical2.rpt
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 220 "[sta::max_slew_violation_count] pins over the slew limit after the second electrical repair."
+set_case_analysis 0 [get_ports scan_en]
 report_branches "global route after electrical repair"
 report_stage "global route after electrical repair"
 

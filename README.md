@@ -17,13 +17,16 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
-has been rebuilt on the bank's signed-off views to its global route
-(setup -8.2 ps at SS, hold +10.0 ps at FF, estimates) and three
-detailed-route iterations (run `top-grt-clock`, scratch `probe-bal`: 25,187
-router violations after the first, 5,097 after the second, 2,978 after the
-third), and has no
-finished detailed route, GDS or sign-off on this floorplan. Its last full sign-off (`top-signoff`) is of
-the earlier layout. See Status.
+has been rebuilt on the bank's signed-off views to its global route and a
+detailed route of the committed flow that reached 77 router violations in
+ten iterations (3 h 56 min), 76 of them in the east strip's mouth between
+the prefix register files, and had not finished when this was written (run
+`top-route-full`, scratch `probe-full`). With the hold cells sized down and
+a second electrical repair (flow of the commit that adds run
+`top-route-full`), its global route reads setup +1.3 ps at SS and hold
++10.0 ps at FF (estimates, scratch `probe-e2`). The top has no finished
+detailed route, GDS or sign-off on this floorplan; its last full sign-off
+(`top-signoff`) is of the earlier layout. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -42,7 +45,7 @@ derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`) (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-signoff` |
 | hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
@@ -131,6 +134,15 @@ Open (each has a row in `signoff/pending`):
   buffer ECO after the detailed route costs a full detailed route here
   (the router started over on the bank),
   so the routed ECO is held to Vt swaps.
+- Run `top-route-full` routed the committed flow's global route (scratch
+  `probe-full`) with ten threads: 24,609 violations after the first
+  iteration, 77 after the tenth, 76 of them in the east strip's mouth, the
+  22 um gap between the two prefix register files; the route had not
+  finished when the session's records were written. Its -22.5 ps setup
+  came from six HB4 hold cells on configuration inputs (hold slack 83 ps
+  at FF); the global route now sizes such cells down and repairs slew a
+  second time on the legalized nets: +1.3 ps setup, +10.0 ps hold at FF,
+  29 pins over the slew limit (worst 444.0 ps; scratch `probe-e2`).
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
