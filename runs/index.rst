@@ -394,7 +394,7 @@ Top
      - 25,187 after the first iteration and 5,097 after the second, 2,978 after the third (``probe-bal``); 26,027 after the first (``probe-d40``)
      - 363.96 um square
    * - ``top-route-full``, detailed route of ``probe-full`` (flow of 8d9cdd4); hold cells sized down and a second electrical repair at the global route (scratch ``probe-e2``); prefix register files 20 um from the spine (scratch ``probe-mouth``)
-     - detailed route in its eleventh iteration when recorded; global route and repair (``probe-e2``)
+     - detailed route in its eleventh iteration when recorded; global route and repair (``probe-e2``); placement (``probe-mouth``, its tree running when recorded)
      - -22.5 (``probe-full``), +1.3 (``probe-e2``)
      - -212.3 (``probe-full``), 0 (``probe-e2``)
      - +10.0 at FF (both)

@@ -174,8 +174,39 @@ above is met with this skew; the detour is left as it is and recorded here.
 Wider mouth between the prefix register files
 ---------------------------------------------
 
-Scratch ``probe-mouth``: the flow with both fixes above and the prefix
-register files 20 um from the spine's edges instead of 6 um (mouth 50 um
-high), from the floorplan, four threads. Its figures are in the section
-below when the run has reached its global route; the flow keeps 6 um until
-a detailed route on the wider mouth shows fewer violations there.
+Scratch ``probe-mouth``: the flow of 65f9879 with the prefix register files
+20 um from the spine's edges instead of 6 um (mouth 50 um high), from the
+floorplan, four threads. At the end of placement (``place_summary.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``probe-full`` (6 um)
+     - ``probe-mouth`` (20 um)
+   * - cells placed
+     - 30,267
+     - 30,490
+   * - east strip utilization
+     - 25.6%
+     - 25.9%
+   * - spine lane utilization
+     - 32.4%
+     - 34.0%
+   * - setup at SS, placement estimate
+     - +2.9 ps
+     - +3.3 ps
+   * - setup at SS on the stage's trial global route (ideal clocks)
+     - -76.7 ps, TNS -210.9 ps
+     - -125.2 ps, TNS -787.1 ps
+   * - overflow in x 315 to 345 um, y 165 to 200 um, placement's route
+     - 0
+     - 0
+
+The worst path on the trial route is ``rst_n`` to ``u_ingress.ds_req_ready``
+in the west strip in both runs, not a path through the mouth. The placement's
+route shows no overflow in the mouth either way, and the markers came only
+in the detailed route, so the change can only be judged there: the run was
+in its clock-tree stage when the session's records were written, and the
+flow keeps 6 um until a detailed route on the wider mouth has fewer
+violations there.
