@@ -934,8 +934,12 @@ held in place: a legalization that moved the trunk's buffers by 1 um had
 let the router lay their nets anew round the crossbar's M6 trunks, and the
 east strip's clock came 55 ps later than the west's at FF (same run). The
 global route reports each branch's mean flop clock after each step; a
-trunk net that the first route detours still shows there as skew (58 ps at
-SS in one placement) and is not corrected yet.
+trunk net that the first route detours still shows there as skew. In the
+committed flow's global route both strips' trunk nets detour round the
+spine's M6, and the strips' flops come about 50 ps after the banks' at SS,
+while all four branches agree within 5.3 ps at FF; setup and hold close at
+the global route with that skew, so it is not corrected (run
+``top-route-full``, estimates).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred in synthesis, with
 their SE pin on ``scan_en``, so every gate is open in shift. At the top,
