@@ -56,10 +56,14 @@ the global route of ``probe-full``, ten router threads, started at
    * - 9
      - 77
      - 24 min 15 s
+   * - 10
+     - 73
+     - 1 h 21 min 21 s
 
-Ten iterations took 3 h 56 min. From iteration 8 on the router ran on one
-thread for about 80 violations (load average 1.0), and it was still in
-iteration 10 (75 violations at 70%) when this record was written. The route
+The first ten iterations took 3 h 56 min, the eleventh (iteration 10) 1 h
+21 min for four violations. From iteration 8 on the router ran on one
+thread for about 80 violations (load average 1.0), and it was in iteration
+11 when this record was last updated. The route
 has not finished, so there is no routed database, extraction, ECO or GDS
 from it yet.
 
