@@ -93,14 +93,18 @@ Macros
      - R0, pins west
    * - prefix register files (``u_prefix.u_ds_prefix``, ``u_us_prefix``)
      - ``fakeregfile_64x64``
-     - (315.69, 192.86), (315.69, 142.90)
+     - (315.69, 206.88), (315.69, 128.88)
      - MY, pins east
 
 The shadow SRAMs are stacked flush with the east and north edges with their
 pins facing the engine. The stack is 333.2 um tall, so it fixes the east
-strip's width. The two prefix register files stand against the cluster, 6 um
-above and below the spine's mouth, and face east into the merge and output
-logic. Positions are snapped to the routing tracks by ``place_macro``, which
+strip's width. The two prefix register files stand against the cluster, 20 um
+above and below the spine, and face east into the merge and output logic.
+The 50 um mouth between them is where the crossbar's traffic turns into the
+east strip and meets the merge's result multiplexers. At 6 um from the
+spine (a 22 um mouth) 76 of the 77 violations left after ten
+detailed-route iterations lay there, in about 1 x 4 um east of the
+register files' pin edge (run ``top-route-full``). Positions are snapped to the routing tracks by ``place_macro``, which
 keeps the bank pins on the top's M5 tracks in both orientations.
 
 Rows end 2 um from the sides of every macro and 1 um from its top and

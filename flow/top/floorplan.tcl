@@ -77,12 +77,18 @@ foreach name $shadows {
 
 # Prefix register files
 # They stand against the cluster's east edge, either side of the spine,
-# mirrored so their pins face east into the merge and output logic.
+# mirrored so their pins face east into the merge and output logic. Each
+# stands 20 um from the spine, so the mouth where the crossbar's traffic
+# turns into the east strip is 50 um tall. At 6 um (a 22 um mouth), 76 of
+# the 77 violations left after ten detailed-route iterations lay in the
+# mouth, where the merge's result multiplexers meet the spine (run
+# top-route-full).
 set prefixes [instances_of fakeregfile_64x64]
 set prefix_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_64x64] getHeight]]
 set prefix_x [expr {$west_column + $cluster_width + 2.0}]
-place_macro -macro_name [lindex $prefixes 0] -location [list $prefix_x [expr {$spine_top + 6.0}]] -orientation MY
-place_macro -macro_name [lindex $prefixes 1] -location [list $prefix_x [expr {$spine_bottom - 6.0 - $prefix_height}]] -orientation MY
+set prefix_gap 20.0
+place_macro -macro_name [lindex $prefixes 0] -location [list $prefix_x [expr {$spine_top + $prefix_gap}]] -orientation MY
+place_macro -macro_name [lindex $prefixes 1] -location [list $prefix_x [expr {$spine_bottom - $prefix_gap - $prefix_height}]] -orientation MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -4,13 +4,13 @@ source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/common/corners.tcl
 
 # Detailed routing takes most of this stage. The thread count is pinned
-# (ten by default, beside a four-thread run), since the router repeats
-# exactly only at a fixed count. TOP_ROUTE_THREADS, TOP_ROUTE_ITER and
+# (fourteen by default, on the fifteen cores of the build machine), since
+# the router repeats exactly only at a fixed count. TOP_ROUTE_THREADS, TOP_ROUTE_ITER and
 # TOP_ROUTE_REPORT_STEP override the defaults for a scratch run.
 proc env_or {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
-set_thread_count [env_or TOP_ROUTE_THREADS 10]
+set_thread_count [env_or TOP_ROUTE_THREADS 14]
 
 read_db $build_dir/grt.odb
 set ::clock_tree_built 1
