@@ -103,9 +103,14 @@ above and below the spine, and face east into the merge and output logic.
 The 50 um mouth between them is where the crossbar's traffic turns into the
 east strip and meets the merge's result multiplexers. At 6 um from the
 spine (a 22 um mouth) 76 of the 77 violations left after ten
-detailed-route iterations lay there, in about 1 x 4 um east of the
-register files' pin edge (run ``top-route-full``). Positions are snapped to the routing tracks by ``place_macro``, which
-keeps the bank pins on the top's M5 tracks in both orientations.
+detailed-route iterations lay there, within about 1 x 4 um just east of
+the register files' pin edge (run ``top-route-full``). The wider mouth
+took a third off the global route's overflow but not the detailed route's
+violations there (run ``top-route-mouth``): the placement stacks the
+merge's input logic at the spine's height just east of the register
+files, and that is the open cause. Positions are snapped to the routing
+tracks by ``place_macro``, which keeps the bank pins on the top's M5
+tracks in both orientations.
 
 Rows end 2 um from the sides of every macro and 1 um from its top and
 bottom. The gap between the bank columns therefore holds no cells. Tap cells

@@ -17,16 +17,17 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
-has been rebuilt on the bank's signed-off views to its global route and a
-detailed route of the committed flow that reached 77 router violations in
-ten iterations (3 h 56 min), 76 of them in the east strip's mouth between
-the prefix register files, and had not finished when this was written (run
-`top-route-full`, scratch `probe-full`). With the hold cells sized down and
-a second electrical repair (flow of the commit that adds run
-`top-route-full`), its global route reads setup +1.3 ps at SS and hold
-+10.0 ps at FF (estimates, scratch `probe-e2`). The top has no finished
-detailed route, GDS or sign-off on this floorplan; its last full sign-off
-(`top-signoff`) is of the earlier layout. See Status.
+has been rebuilt by `make top-gds` on the bank's signed-off views, from the
+floorplan of commit 9cd184e (prefix register files 20 um from the spine),
+through its global route (setup -53.2 ps at SS, hold +10.0 ps at FF,
+estimates) into its detailed route, which was in its fourth iteration with
+3,526 violations left after the third when this was written (run
+`top-route-mouth`). The route's violations still gather in the east
+strip's mouth, where the placement stacks the merge's input logic. An ECO
+on that global route's parasitics brings setup to +10.7 ps with hold kept
+at +9.5 ps at FF (estimate). The top has no finished detailed route, GDS or
+sign-off on this floorplan; its last full sign-off (`top-signoff`) is of
+the earlier layout. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -38,15 +39,17 @@ top's placement and tree from run `top-crossbar-m6` (flow of commits d9e4745
 to 9f2a2d7; rebuilt with the same figures in run `top-grt-repair`), those of
 its global route and detailed-route iterations from run `top-grt-clock`
 (scratch runs of the flow of commits d7869ff and 8d9cdd4; the runs are
-scratch runs, not `make` stages), and the top's sign-off figures from run `top-signoff` (commit
+scratch runs, not `make` stages), those of the `make` build on the
+wider mouth from run `top-route-mouth` (flow of commit 9cd184e, ECO of
+a6d9534), and the top's sign-off figures from run `top-signoff` (commit
 fda5c98, the earlier floorplan and tree). Timing before detailed routing
 uses estimated parasitics and the SRAMs' typical-only views (with a 10%
 derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`) (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`); -53.2 ps on the wider mouth (`make`, 1,313 overflows), +10.7 ps after the top's ECO tried on its parasitics (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-route-mouth`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, and the `make` build on the wider mouth; +9.5 ps after its ECO tried, estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-mouth`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -143,6 +146,25 @@ Open (each has a row in `signoff/pending`):
   at FF); the global route now sizes such cells down and repairs slew a
   second time on the legalized nets: +1.3 ps setup, +10.0 ps hold at FF,
   29 pins over the slew limit (worst 444.0 ps; scratch `probe-e2`).
+- Run `top-route-mouth` rebuilt the top with `make top-gds` on prefix
+  register files 20 um from the spine (a 50 um mouth instead of 22 um).
+  The global route's overflow fell from 1,979 to 1,313, but the detailed
+  route's violations did not: 27,331 after the first iteration, 5,545
+  after the second (1,381 of them in the mouth, against 1,526 on the
+  narrow mouth) and 3,526 after the third; the route was running when
+  this was written and goes on into the ECO and GDS stages. Cause: the
+  placement moves the merge's input logic to the east strip at its old
+  height and holds it fixed, so it stacks at the spine's height just east
+  of the register files (densest 4 um square 0.87 after the tree). A
+  partial blockage (scratch `probe-pb`) does not move fixed cells, and a
+  third, free placement (scratch `probe-inc`) spreads them but lets them
+  drift back west (setup -47.5 ps at placement). The global route's
+  -53.2 ps is again a configuration input behind an HB4 hold cell: the
+  hold-cell trim reads slacks on wires that its own trial swaps dropped
+  (found, not yet fixed in the flow). The top's ECO now swaps the slowest
+  cells first and undoes a swap that breaks hold: on that global route's
+  parasitics, +10.7 ps setup with hold +9.5 ps at FF, where the common ECO
+  left hold at -0.4 ps.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
