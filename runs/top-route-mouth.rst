@@ -218,7 +218,7 @@ Detailed route
 --------------
 
 ``flow/top/route.tcl`` on 14 threads, started at 18:16. Violations after
-each iteration (``build/top/logs/5_route.log``; the regions are counted
+each iteration, counted from 0 as the router does (``build/top/logs/5_route.log``; the regions are counted
 from the router's marker reports with a short script):
 
 .. list-table::
@@ -286,13 +286,13 @@ x 314 to 336 um, y 157 to 207 um, the spine between the bank rows):
    :width: 480
 
 The picture (``DRC=1 scripts/congestion_map.py`` over this run's
-placement, markers after the third iteration, each drawn at least 1 um
+placement, markers after iteration 3, each drawn at least 1 um
 wide) shows the markers left in the spine and the cluster at the mouth,
 just east of the register files at the spine's height.
 
 The wider mouth does not change the route: the totals follow those of
 ``probe-full`` within 11%, and the mouth holds as many markers as before
-or more (312 against 243 after the third iteration), since the stacked
+or more (312 against 243 after iteration 3), since the stacked
 merge logic (above) is what crowds it. The route was
 still running when this record was written; ``make top-gds`` goes on
 into the ECO and GDS stages when it ends, and the top's sign-off run is
