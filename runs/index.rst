@@ -402,12 +402,12 @@ Top
      - 24,609 after the first iteration, 77 after the tenth, 76 of them in the east strip's mouth
      - 363.96 um square
    * - ``top-route-mouth``, ``make top-gds`` of 9cd184e: prefix register files 20 um from the spine; partial blockage at the mouth (scratch ``probe-pb``) and a third, free placement (scratch ``probe-inc``); top ECO tried on the global route
-     - detailed route in its fifth iteration when recorded; placement and tree (``probe-pb``), placement (``probe-inc``)
+     - detailed route in its seventh iteration when recorded; placement and tree (``probe-pb``), placement (``probe-inc``)
      - -53.2 after the global route's repair, +10.7 after the ECO tried; +9.2 after the tree (``probe-pb`` -60.6, ``probe-inc`` -47.5 placed)
      - -174.9 after the global route's repair, 0 after the ECO tried
      - +10.0 at FF, +9.5 after the ECO tried
      - 1,313
-     - 27,331 after the first iteration, 5,545 after the second (1,381 in the east mouth), 3,526 after the third, 583 after the fourth (312 in the mouth)
+     - 27,331 after the first iteration, 5,545 after the second (1,381 in the east mouth), 3,526 after the third, 583 after the fourth (312 in the mouth), 200 after the sixth (192 in the mouth)
      - 363.96 um square, 37,173 cells after the tree
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,

@@ -244,6 +244,14 @@ from the router's marker reports with a short script):
      - 583
      - 24 min 16 s
      - 526 (16 min 31 s)
+   * - 4
+     - 259
+     - 16 min 51 s
+     - 247 (11 min 36 s)
+   * - 5
+     - 200
+     - 16 min 00 s
+     - 154 (9 min 22 s)
 
 Where the markers lie (``route_drc.rpt-N.rpt``; the mouth is counted in
 x 314 to 336 um, y 157 to 207 um, the spine between the bank rows):
@@ -281,6 +289,18 @@ x 314 to 336 um, y 157 to 207 um, the spine between the bank rows):
      - 10
      - 15
      - 4
+   * - 5, this run
+     - 6
+     - 192
+     - 1
+     - 1
+     - 0
+   * - 5, ``probe-full``
+     - 1
+     - 151
+     - 2
+     - 0
+     - 0
 
 .. image:: images/lwaftr_top_mouth_drc_iter3.png
    :width: 480
@@ -292,7 +312,7 @@ just east of the register files at the spine's height.
 
 The wider mouth does not change the route: the totals follow those of
 ``probe-full`` within 11%, and the mouth holds as many markers as before
-or more (312 against 243 after iteration 3), since the stacked
+or more (312 against 243 after iteration 3, 192 of 200 against 151 of 154 after iteration 5), since the stacked
 merge logic (above) is what crowds it. The route was
 still running when this record was written; ``make top-gds`` goes on
 into the ECO and GDS stages when it ends, and the top's sign-off run is

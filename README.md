@@ -20,10 +20,11 @@ signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
 has been rebuilt by `make top-gds` on the bank's signed-off views, from the
 floorplan of commit 9cd184e (prefix register files 20 um from the spine),
 through its global route (setup -53.2 ps at SS, hold +10.0 ps at FF,
-estimates) into its detailed route, which was in its fifth iteration with
-583 violations left after the fourth when this was written (run
-`top-route-mouth`). The route's violations still gather in the east
-strip's mouth, where the placement stacks the merge's input logic. An ECO
+estimates) into its detailed route, which was in its seventh iteration with
+200 violations left after the sixth, 192 of them in the east strip's mouth,
+when this was written (run
+`top-route-mouth`). The violations gather in the mouth, where the
+placement stacks the merge's input logic. An ECO
 on that global route's parasitics brings setup to +10.7 ps with hold kept
 at +9.5 ps at FF (estimate). The top has no finished detailed route, GDS or
 sign-off on this floorplan; its last full sign-off (`top-signoff`) is of
@@ -151,8 +152,9 @@ Open (each has a row in `signoff/pending`):
   The global route's overflow fell from 1,979 to 1,313, but the detailed
   route's violations did not: 27,331 after the first iteration, 5,545
   after the second (1,381 of them in the mouth, against 1,526 on the
-  narrow mouth), 3,526 after the third and 583 after the fourth (312 in
-  the mouth, against 243); the route was running when
+  narrow mouth), 3,526 after the third, 583 after the fourth (312 in
+  the mouth, against 243) and 200 after the sixth (192 in the mouth,
+  against 151 of 154); the route was running when
   this was written and goes on into the ECO and GDS stages. Cause: the
   placement moves the merge's input logic to the east strip at its old
   height and holds it fixed, so it stacks at the spine's height just east
