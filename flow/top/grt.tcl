@@ -149,8 +149,14 @@ set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # slack at the margin (scan enable released, as for the repair) and gains
 # setup. On that global route the six went to HB1 or BUFx2, and setup came
 # to +1.3 ps with hold +10.0 ps at FF.
+# replace_cell drops the estimated wires of the nets that it touches, so a
+# trial read without them: on the global route of run top-route-mouth an HB4
+# at -53.2 ps setup read +146.0 ps setup and 7.9 ps hold at FF as BUFx2, and
+# was kept, where with its wires estimated again it reads +80.0 ps and
+# 35.1 ps. Each trial and each restore is therefore estimated again.
 proc trim_hold_cells {setup_margin hold_margin} {
   set trimmed 0
+  set estimates 0
   foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
     set out [get_pins -of_objects $cell -filter "direction == output"]
     set setup [get_property $out slack_max]
@@ -168,6 +174,8 @@ proc trim_hold_cells {setup_margin hold_margin} {
     set kept 1
     foreach candidate $candidates {
       replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+      estimate_parasitics -global_routing
+      incr estimates
       if {[get_property $out slack_min] >= $hold_margin && [get_property $out slack_max] > $setup} {
         set kept 0
         incr trimmed
@@ -176,8 +184,11 @@ proc trim_hold_cells {setup_margin hold_margin} {
     }
     if {$kept} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      estimate_parasitics -global_routing
+      incr estimates
     }
   }
+  utl::info FLW 234 "$estimates parasitic estimates for the hold-cell trim."
   return $trimmed
 }
 

@@ -98,12 +98,87 @@ while {[llength $merge_inputs]} {
   }
 }
 
+# Each moved cell is aimed at east_left + east_width * x / cluster_east at
+# its old height. That alone stacked the logic which the first placement had
+# put in the west strip at the spine's height in the first micron east of
+# the register files: the densest 4 um square there was at 0.87 after the
+# tree, and 192 of the 200 violations left after six detailed-route
+# iterations lay there (run top-route-mouth). Each cell therefore takes the
+# nearest 2.16 um square of the strip, by distance from its aim, that still
+# has room for it at the density east_spread_density, so the moved cells
+# leave room for the others. A third global placement of the strip alone,
+# instead, diverged (GPL-0305) with its overflow held at 0.41 to 0.57.
+set east_spread_density 0.35
+set bin [ord::microns_to_dbu 2.16]
+set site_width [ord::microns_to_dbu 0.054]
+set row_height [ord::microns_to_dbu 0.27]
+set core [$block getCoreArea]
+set bins_x [expr {max(1, $east_width / $bin)}]
+set bins_y [expr {([$core yMax] - [$core yMin]) / $bin}]
+set bin_room [expr {$east_spread_density * double($bin) * $bin}]
+# Squares that a macro overlaps take nothing.
+set bin_used [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i 0} {$i < $bins_x} {incr i} {
+    for {set j 0} {$j < $bins_y} {incr j} {
+      set x0 [expr {$east_left + $i * $bin}]
+      set y0 [expr {[$core yMin] + $j * $bin}]
+      if {[$box xMax] > $x0 && [$box xMin] < $x0 + $bin && [$box yMax] > $y0 && [$box yMin] < $y0 + $bin} {
+        dict set bin_used "$i $j" $bin_room
+      }
+    }
+  }
+}
+proc east_bin_take {i0 j0 area} {
+  upvar 1 bin_used bin_used bins_x bins_x bins_y bins_y bin_room bin_room
+  for {set r 0} {$r < max($bins_x, $bins_y)} {incr r} {
+    set best ""
+    for {set di -$r} {$di <= $r} {incr di} {
+      set dj [expr {$r - abs($di)}]
+      foreach j [lsort -unique [list [expr {$j0 - $dj}] [expr {$j0 + $dj}]]] {
+        set i [expr {$i0 + $di}]
+        if {$i < 0 || $i >= $bins_x || $j < 0 || $j >= $bins_y} {
+          continue
+        }
+        set used [expr {[dict exists $bin_used "$i $j"] ? [dict get $bin_used "$i $j"] : 0.0}]
+        if {$used + $area <= $bin_room} {
+          set best [list $i $j $used]
+          break
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best ne ""} {
+      lassign $best i j used
+      dict set bin_used "$i $j" [expr {$used + $area}]
+      return [list $i $j [expr {$used / $bin_room}]]
+    }
+  }
+  error "no room in the east strip"
+}
 set moved {}
 foreach inst $east_units {
   set box [$inst getBBox]
   if {[$box xMin] < $cluster_east} {
+    set master [$inst getMaster]
     set x [expr {$east_left + int($east_width * double([$box xMin]) / $cluster_east)}]
-    $inst setLocation $x [$box yMin]
+    set i0 [expr {min($bins_x - 1, max(0, ($x - $east_left) / $bin))}]
+    set j0 [expr {min($bins_y - 1, max(0, ([$box yMin] - [$core yMin]) / $bin))}]
+    set area [expr {double([$master getWidth] + 2 * $site_width) * [$master getHeight]}]
+    lassign [east_bin_take $i0 $j0 $area] i j fill
+    # cells fill a square row by row, in the order they come
+    set rows [expr {$bin / $row_height}]
+    set row [expr {int($fill * $rows)}]
+    set column [expr {$fill * $rows - $row}]
+    set x [expr {$east_left + $i * $bin + int($column * ($bin - [$master getWidth]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + $j * $bin + min($row, $rows - 1) * $row_height}]
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend moved $inst
   }
