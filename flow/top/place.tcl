@@ -184,7 +184,24 @@ foreach inst $east_units {
   }
 }
 utl::info FLW 231 "[llength $moved] of [llength $east_units] merge, prefix and T5 cells moved to the east strip."
+# Mouth
+# Where the spine ends in the east strip, the crossbar's wires turn north and
+# south to the register files, the shadow SRAMs and the merge. The placer
+# filled that spot with the merge's logic as densely as anywhere: with the
+# moved cells spread as above, 6 x 12 um there still held cells at 0.70 of
+# its area and 1,599 pins after the tree, and three detailed routes left all
+# but a few of their last violations in it (runs top-route-full and
+# top-route-mouth). For the second global placement a partial blockage caps
+# the density at 30% from the cluster's east edge to 12 um past the register
+# files, 14 um either side of the spine's axis: after the tree the same
+# 6 x 12 um held 0.43 and 859 pins, and setup at SS read -18.2 ps instead of
+# -45.9 ps (scratch probe-pb2, run top-route-spread).
+set spine_middle [expr {([[[$block findInst u_bank0] getBBox] yMin] + [[[$block findInst u_bank2] getBBox] yMax]) / 2}]
+set mouth_blockage [odb::dbBlockage_create $block $cluster_east [expr {$spine_middle - [ord::microns_to_dbu 14]}] \
+  [expr {$east_left + [ord::microns_to_dbu 12]}] [expr {$spine_middle + [ord::microns_to_dbu 14]}]]
+$mouth_blockage setMaxDensity 30
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven
+odb::dbBlockage_destroy $mouth_blockage
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
