@@ -13,7 +13,7 @@ TOP_SCRATCH := $(TOP_ROOT)/build/flow-top
 # views that the routed bank gives (rebuilt).
 TOP_BANK_VIEWS ?= $(TOP_ROOT)/views/lwaftr_bank
 TOP_BANK_BUILD := $(TOP_ROOT)/build/bank
-TOP_THREADS := 8
+TOP_THREADS := 6
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
 # given on the command line.
