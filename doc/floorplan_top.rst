@@ -106,9 +106,14 @@ spine (a 22 um mouth) 76 of the 77 violations left after ten
 detailed-route iterations lay there, within about 1 x 4 um just east of
 the register files' pin edge (run ``top-route-full``). The wider mouth
 took a third off the global route's overflow but not the detailed route's
-violations there (run ``top-route-mouth``): the placement stacks the
+violations there (run ``top-route-mouth``): the placement stacked the
 merge's input logic at the spine's height just east of the register
-files, and that is the open cause. Positions are snapped to the routing
+files. The placement now spreads the moved merge cells over the strip and,
+for its second global placement, caps the density at 30% in a partial
+blockage from the cluster's east edge to 12 um past the register files,
+14 um either side of the spine's axis. After the tree the densest 6 x 12 um
+there holds cells at 0.43 of its area instead of 0.76 (run
+``top-route-spread``). Positions are snapped to the routing
 tracks by ``place_macro``, which keeps the bank pins on the top's M5
 tracks in both orientations.
 

@@ -13,7 +13,10 @@ TOP_SCRATCH := $(TOP_ROOT)/build/flow-top
 # views that the routed bank gives (rebuilt).
 TOP_BANK_VIEWS ?= $(TOP_ROOT)/views/lwaftr_bank
 TOP_BANK_BUILD := $(TOP_ROOT)/build/bank
-TOP_THREADS := 6
+# setup.tcl pins every stage up to the global route at four threads
+# (set_thread_count), which is what this count gives OpenROAD's command line
+# too; the detailed route pins its own count (route.tcl).
+TOP_THREADS := 4
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so it is
 # given on the command line.

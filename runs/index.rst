@@ -409,6 +409,14 @@ Top
      - 1,313
      - 27,331 after the first iteration, 5,545 after the second (1,381 in the east mouth), 3,526 after the third, 583 after the fourth (312 in the mouth), 200 after the sixth (192 in the mouth)
      - 363.96 um square, 37,173 cells after the tree
+   * - ``top-route-spread``, ``make top-gds`` of 643b965: the merge's moved cells spread (c58682b) and a partial blockage at the spine's east end (46f7166, scratch ``probe-pb2``); third placement of the east strip tried (diverged)
+     - detailed route in its second iteration when recorded; global route (``probe-pb2``)
+     - +11.5 after the global route's repair (``probe-pb2`` +10.3); -18.2 after the tree
+     - 0 after the global route's repair
+     - +10.0 at FF, +21.1 at SS
+     - 1,844
+     - 24,557 after the first iteration
+     - 363.96 um square, 37,031 cells after the tree
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions

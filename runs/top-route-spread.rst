@@ -1,0 +1,246 @@
+Top: the mouth's cells spread out, and a partial blockage at the spine's end
+===========================================================================
+
+Run ``top-route-mouth`` traced the east mouth's router violations (192 of
+the 200 left after six detailed-route iterations) to the east-unit move of
+``place.tcl``: the merge's registers and input logic were moved from the
+west strip to the east strip at their old height and held there through the
+second global placement, so the logic that the first placement had put at
+the spine's height stood in a column about 1 um wide just east of the
+prefix register files. This run changes the move, then caps the placement
+density at the spine's east end, and rebuilds the top with ``make
+top-gds`` on that flow.
+
+Every slack here before the detailed route is an estimate on estimated
+parasitics and the SRAMs' typical-only views. Densities are cell area over
+ground area in the given window, read from the databases with a short
+OpenROAD script (cells of the strip only, fillers and macros left out).
+
+The router's violations of run ``top-route-mouth`` after its sixth
+iteration (``route_drc.rpt-5.rpt``) lie in x 324 to 330 um, y 176 to
+188 um, and that window is the one measured below: 81 end-of-line
+keep-out, 65 short, 29 metal spacing, 19 end-of-line spacing, 4 cut
+spacing and 2 cut short markers.
+
+Spreading the moved cells (commit c58682b)
+------------------------------------------
+
+Each moved cell now takes the nearest 2.16 um square of the strip, by
+distance from where the old mapping aimed it, that still has room for it at
+a density of 0.35, counting one site of padding either side. The rest of
+the flow is unchanged (``make top-gds``, build ``build/top``, started 22:50).
+Its stages up to the global route run on four threads whatever the command
+line says, since ``setup.tcl`` pins the count (``set_thread_count 4``); the
+commits of this run that set ``TOP_THREADS`` to 8 and then 6 changed only
+OpenROAD's ``-threads`` option, which that overrides, and ``TOP_THREADS`` is
+4 again.
+
+A third global placement of the east strip alone, from where the second had
+left it, was tried first and failed in every form (``global_placement
+-skip_initial_place`` with everything west of the strip held and blocked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells placed
+     - timing-driven
+     - result
+   * - the strip's 14,090 cells (``make`` of the first form)
+     - yes
+     - GPL-0305 (diverged), overflow held at 0.378 from about iteration 1,800
+   * - the strip's 14,090 cells (scratch, from the second placement's database)
+     - no
+     - GPL-0305, overflow held at 0.42 from iteration 400
+   * - the merge's 856 registers and input cells in the strip (scratch)
+     - no
+     - GPL-0305, overflow 0.57 at iteration 2,100
+   * - the same (scratch)
+     - yes
+     - GPL-0305, overflow 1.09 at iteration 2,100, cells pushed into the die's corners
+
+With 27,284 of 28,140 cells held the placer sized its bins for the few
+movable ones (ideal bin area 0.423 um2), and the cause of the held overflow
+was not found. That route was left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-mouth``
+     - this change
+   * - setup at SS, placement
+     - +3.3 ps
+     - -20.4 ps
+   * - setup at SS, placement stage's trial global route
+     - -125.2 ps
+     - -159.9 ps (TNS -898.3 ps)
+   * - densest 4 um square of the east strip, placement
+     - 0.80
+     - 0.66
+   * - densest 4 um square of the east strip, after the tree
+     - 0.87
+     - 0.84 (x 328, y 224 and x 324, y 124, no longer at the spine)
+   * - x 324 to 330, y 176 to 188 after the tree: density, pins
+     - 0.76, 1,993
+     - 0.70, 1,599
+   * - setup at SS after the tree
+     - +9.2 ps
+     - -45.9 ps (``rst_n`` to ``u_ingress.us_req_ready``, west strip)
+   * - overflow of the first global route
+     - 1,313
+     - 782 (648 of it on M6)
+   * - setup at SS on the first global route, before repair
+     - -61.7 ps
+     - -168.1 ps
+
+The column at x 324 is gone (its squares had read 0.80 to 0.87 all along
+the strip), but the spine's end is as full as before: the second global
+placement fills the room that the moved cells leave with other cells, up to
+its target density. The global route of this placement was stopped in its
+electrical repair when the next change was ready.
+
+Partial blockage at the spine's end (scratch ``probe-pb2``, commit 46f7166)
+---------------------------------------------------------------------------
+
+The same flow with a partial placement blockage of 30% for the second
+global placement, from the cluster's east edge to 12 um past the register
+files' east edge and 14 um either side of the spine's axis (x 313.7 to
+338.1 um, y 168 to 196 um), placed from the same floorplan database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spread only
+     - with the blockage
+   * - cells after placement
+     - 30,366
+     - 30,654
+   * - setup at SS, placement
+     - -20.4 ps
+     - +9.6 ps
+   * - setup at SS, placement stage's trial global route
+     - -159.9 ps
+     - -113.6 ps (TNS -456.2 ps)
+   * - x 324 to 330, y 176 to 188 after the tree: density, pins
+     - 0.70, 1,599
+     - 0.43, 859
+   * - x 314 to 324, y 170 to 192 after the tree: density, pins
+     - 0.50, 4,204
+     - 0.23, 1,645
+   * - x 330 to 340, y 170 to 192 after the tree: density, pins
+     - 0.62, 5,796
+     - 0.46, 4,022
+   * - x 320 to 332, y 175 to 195 after the tree: cells, area
+     - 982, 139.2 um2
+     - 508, 80.8 um2
+   * - densest 4 um square of the east strip after the tree
+     - 0.84
+     - 0.88 (x 328, y 220, beside the north register file's pins)
+   * - setup at SS after the tree
+     - -45.9 ps
+     - -18.2 ps
+
+The blockage halves the cell area at the spine's end, and the setup slack
+at every stage is better. It is in the flow from commit 46f7166.
+
+The ``make top-gds`` of commit 643b965 (build ``build/top``, started
+00:24) placed the top exactly as the probe did: ``placed.def`` is the same
+file byte for byte (md5 b71a2008…), and the tree stage's summary report and
+log messages are the same. The global routes part at the first electrical
+repair (below): the first global route is the same, overflow and slacks,
+but the repair leaves 16 pins over the slew limit in the ``make`` build and
+14 in the probe, with 51 and 45 cells then moved off the cluster. The two
+sessions ran the same scripts (comments aside) and bank views on the same
+thread count, so the electrical
+repair on the global route does not repeat exactly here; its cause was not
+looked into.
+
+Global route of the blockage placement
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-route-mouth``
+     - scratch ``probe-pb2``
+     - ``make`` of 643b965
+   * - overflow of the first global route
+     - 1,313
+     - 1,844, 1,688 of it on M6; the congestion report's entries add up
+       to 1,980, of which 1,020 over the banks, 779 in the spine, 181 in
+       the west strip and none in the east strip
+     - the same
+   * - setup at SS on the first global route
+     - -61.7 ps
+     - -122.5 ps
+     - the same
+   * - pins over the slew limit after the first and second electrical repair
+     - 22, 17
+     - 14, 11
+     - 16, 14
+   * - setup at SS after the electrical repairs
+     - -98.9 ps
+     - -55.5 ps
+     - -90.5 ps
+   * - hold cells sized down by the trim (first, second hold repair)
+     - 4, 0 (trial slacks read without wires)
+     - 1 (one estimate), 0
+     - 1 (one estimate), 0
+   * - setup at SS after repair
+     - -53.2 ps, TNS -174.9 ps
+     - **+10.3 ps**
+     - **+11.5 ps**
+   * - hold at FF / SS after repair
+     - +10.0 / +22.7 ps
+     - +10.0 / +21.1 ps
+     - +10.0 / +21.1 ps
+   * - slew lines in ``grt_drv.rpt`` (no load lines)
+     - 52, worst 534.5 ps
+     - 15, worst 436.7 ps at ``wire20365/A``
+     - 14, worst 463.9 ps at ``wire20370/A``
+
+.. image:: images/lwaftr_top_spread_congestion.png
+   :alt: Global-route congestion of the make build over its placement
+
+Global-route congestion of the ``make`` build (``route_congestion.rpt``
+as the last incremental route left it, 2,420 entries) in red over its
+placement (``placed.def``), drawn by ``scripts/congestion_map.py``: the
+overflow lies over the banks along the crossbar's M6 trunks and in the
+spine, thickest at the spine's east end over banks 1 and 3; the east
+strip's cells thin out at the spine's end, where the blockage stood.
+
+Setup and hold both meet their targets on the global route for the first
+time in the flow (estimates). The overflow lies where earlier layouts had
+it, on the crossbar's M6 over the banks and in the spine, which the
+detailed routes of runs ``top-route-full`` and ``top-route-mouth`` cleared
+in their first five iterations; the east strip has none. The clock reaches
+the strips' flops at 511.7 and 526.9 ps at SS and the banks' at 513.3 and
+519.3 ps (280.7 to 325.8 ps at FF), in both builds.
+
+Detailed route (``make`` of 643b965)
+------------------------------------
+
+The ``make`` build's detailed route started at 02:00 on 14 threads, from its
+own global route (``grt.odb``). The scratch probe's detailed route, started
+at 01:16 on eight threads, was stopped for it in its first iteration
+(12,434 violations at 70%); its figures are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - ``top-route-mouth``
+     - this build
+   * - first
+     - 27,331
+     - 24,557 (about 40 min from the start of the stage to the end of
+       the iteration, pin access included)
+
+The router writes no marker report for the first iteration
+(``route_drc.rpt-1.rpt`` follows the second), so where the 24,557 lie
+is not yet known. The route was in its second iteration when this record
+was written; its later iterations, the ECO, GDS and the top's sign-off
+(queued after the ``make`` in ``build/signoff-top``) are not in this
+record.

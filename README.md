@@ -17,16 +17,15 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`. The top
-has been rebuilt by `make top-gds` on the bank's signed-off views, from the
-floorplan of commit 9cd184e (prefix register files 20 um from the spine),
-through its global route (setup -53.2 ps at SS, hold +10.0 ps at FF,
-estimates) into its detailed route, which was in its seventh iteration with
-200 violations left after the sixth, 192 of them in the east strip's mouth,
-when this was written (run
-`top-route-mouth`). The violations gather in the mouth, where the
-placement stacks the merge's input logic. An ECO
-on that global route's parasitics brings setup to +10.7 ps with hold kept
-at +9.5 ps at FF (estimate). The top has no finished detailed route, GDS or
+has been rebuilt by `make top-gds` on the bank's signed-off views with the
+placement of commit 46f7166, which spreads the merge's moved cells and caps
+the density at the spine's east end with a partial blockage, where the
+earlier builds' detailed routes left almost all of their last violations
+(runs `top-route-full`, `top-route-mouth`). Its global route ends at
++11.5 ps setup at SS and +10.0 ps hold at FF (estimates), the first top
+global route of the flow to meet both, and its detailed route left 24,557
+violations after its first iteration and was running when this was written
+(run `top-route-spread`). The top has no finished detailed route, GDS or
 sign-off on this floorplan; its last full sign-off (`top-signoff`) is of
 the earlier layout. See Status.
 
@@ -42,15 +41,17 @@ its global route and detailed-route iterations from run `top-grt-clock`
 (scratch runs of the flow of commits d7869ff and 8d9cdd4; the runs are
 scratch runs, not `make` stages), those of the `make` build on the
 wider mouth from run `top-route-mouth` (flow of commit 9cd184e, ECO of
-a6d9534), and the top's sign-off figures from run `top-signoff` (commit
-fda5c98, the earlier floorplan and tree). Timing before detailed routing
+a6d9534), those of the `make` build with the spread mouth from run
+`top-route-spread` (flow of commit 643b965), and the top's sign-off
+figures from run `top-signoff` (commit fda5c98, the earlier floorplan and
+tree). Timing before detailed routing
 uses estimated parasitics and the SRAMs' typical-only views (with a 10%
 derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`); -53.2 ps on the wider mouth (`make`, 1,313 overflows), +10.7 ps after the top's ECO tried on its parasitics (estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-route-mouth`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, and the `make` build on the wider mouth; +9.5 ps after its ECO tried, estimates); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-mouth`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`); -53.2 ps on the wider mouth (`make`, 1,313 overflows), +10.7 ps after the top's ECO tried on its parasitics; +11.5 ps after the global route's repair with the spread mouth (`make`, 1,844 overflows; estimates); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-route-mouth`, `top-route-spread`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, and the `make` build on the wider mouth; +9.5 ps after its ECO tried, estimates), +10.0 ps at FF and +21.1 ps at SS with the spread mouth (`make`, estimate); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-mouth`, `top-route-spread`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -168,6 +169,24 @@ Open (each has a row in `signoff/pending`):
   cells first and undoes a swap that breaks hold: on that global route's
   parasitics, +10.7 ps setup with hold +9.5 ps at FF, where the common ECO
   left hold at -0.4 ps.
+- Run `top-route-spread` removed that cause. Each moved merge cell now
+  takes the nearest 2.16 um square of the strip with room at a density of
+  0.35 (commit c58682b): the column of cells east of the register files
+  went, but the spine's end stayed as full (0.70 of its area after the
+  tree in 6 x 12 um, 1,599 pins), since the second placement filled it
+  with other cells. A third global placement of the strip alone diverged
+  (GPL-0305) in four forms. A partial blockage of 30% at the spine's end for
+  the second placement (commit 46f7166) brings that window to 0.43 and 859
+  pins, and setup after the tree from -45.9 ps to -18.2 ps (scratch
+  `probe-pb2`). The hold-cell trim now estimates the wires again after each
+  trial. The `make` build of 643b965 placed exactly as the probe did; its
+  global route has 1,844 overflows (on M6 over the banks and in the spine,
+  none in the east strip) and ends at +11.5 ps setup at SS, +10.0 ps hold
+  at FF and 14 pins over the slew limit (worst 463.9 ps). Its detailed
+  route left 24,557 violations after the first iteration (27,331 on the
+  unspread mouth) and was running when this was written. The probe's
+  global route, from the same placement, differed from the first
+  electrical repair on (+10.3 ps), so that repair does not repeat exactly.
 - The top's last sign-off (run `top-signoff`) is of the earlier layout;
   its misses stay listed until the top is signed off again. `make signoff`
   has not been run end to end from a clean checkout, and `make flat-timing`
