@@ -94,6 +94,78 @@ foreach net_name {VDD VSS} {
 }
 utl::report "Spine: $removed supply shapes removed outside the islands"
 
+# Lane straps
+# Inside the lane the core grid put an M5 strap of each net every 4.32 um,
+# each with a via stack from every rail it crosses up to M5 and its M3
+# landing pads: about 1,080 stacks in 16 rows. Of the lane's router
+# violations 57 of 61 after the fifth iteration (230 of 270 after the
+# fourth) lie within 0.15 um of such a strap, where only 22% of the lane's
+# length is (make build of 643b965, run top-route-spread). The lane's cells
+# are repeaters, so one strap of each net in every lane_strap_step feeds its
+# rails; the others go with their vias from M2 to M8 and their landing pads
+# on M3 to M7. At 17.28 um between
+# straps a rail carries a few repeaters' current over 8.64 um of M1 and M2.
+set lane_strap_step 4
+set lane_removed 0
+lassign [lindex $islands 0] lane_left lane_right
+set lane_x0 [ord::microns_to_dbu $lane_left]
+set lane_x1 [ord::microns_to_dbu $lane_right]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  # the net's M5 straps across the lane, by their x span
+  set spans {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {$x < $lane_x0 || $x > $lane_x1 || [$sbox yMin] < $spine_y0 || [$sbox yMax] > $spine_y1} {
+        continue
+      }
+      lappend spans [list [$sbox xMin] [$sbox xMax]]
+    }
+  }
+  set spans [lsort -unique -integer -index 0 $spans]
+  set drop {}
+  set index 0
+  foreach span $spans {
+    if {$index % $lane_strap_step != 0} {
+      lappend drop $span
+    }
+    incr index
+  }
+  # the dropped straps and every via on them above M1
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox yMin] < $spine_y0 || [$sbox yMax] > $spine_y1} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6 M7}} {
+          continue
+        }
+      } elseif {[[$sbox getTechLayer] getName] ni {M3 M4 M5 M6 M7}} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      foreach span $drop {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          odb::dbSBox_destroy $sbox
+          incr lane_removed
+          break
+        }
+      }
+    }
+  }
+  utl::report "Lane: $net_name keeps [expr {[llength $spans] - [llength $drop]}] of [llength $spans] M5 straps"
+}
+utl::report "Lane: $lane_removed supply shapes removed"
+
 # Connectivity
 # The platform gives M8 and M9 no resistance, which stops the grid checker
 # (PSM-0021). These are the extraction rules' values.
