@@ -100,11 +100,19 @@ report_stage "global route"
 # two rounds and five gave the same route (run top-grt-repair).
 # TOP_GRT_INC_ROUNDS overrides the count for a scratch run.
 set inc_rounds [expr {[info exists ::env(TOP_GRT_INC_ROUNDS)] ? $::env(TOP_GRT_INC_ROUNDS) : 2}]
+# The estimator keeps a list of nets changed since its last estimate, and
+# the resizer stops on a list that is not empty (EST-0104). An estimate on
+# the global route does not empty it; one from placement does, and the
+# global route's estimate then replaces every net's parasitics. Without the
+# placement estimate the make build of 60b1482 stopped at the second hold
+# repair after the first had sized four hold cells down (run
+# top-lane-straps); the build of 4ce29a6, with one, had passed.
 proc route_repaired {report} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_iterations $::inc_rounds -critical_nets_percentage 10 \
     -resistance_aware -allow_congestion -congestion_report_file $report
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
