@@ -262,8 +262,11 @@ Power grid
      - rails on every row
      - 0.018, 0.54
    * - M5
-     - strips and the spine's lane, taking the rail vias
+     - strips, taking the rail vias
      - 0.216, 4.32
+   * - M5
+     - the spine's lane, taking the rail vias
+     - 0.216, 17.28 (one strap in four of the core grid)
    * - M5
      - over the shadow SRAMs and prefix register files, on their M4 bars
      - 0.216, 2.88
@@ -281,7 +284,12 @@ M9 vias use a 0.114 um cut pitch, because pdngen's default arrays break the
 deck's cut spacing above M6. The stacks to the banks' straps and to the
 macros' M5 grid keep three rows of cuts (0.28 um on M6, about five M6
 tracks), so that the crossbar's M6 trunks pass them (run
-``top-crossbar-m6``). The grid builder drops the 100 stacks where an M8
+``top-crossbar-m6``); the core grid's own stacks from M5 to M8 do too
+(commit 25f7d1c). In the spine's lane the floorplan keeps one M5 strap of
+each net in four and removes the others with their rail stacks and pads:
+the router's last violations of the 643b965 build stood at those straps
+(run ``top-lane-straps``), and the lane's repeaters draw little current.
+The grid builder drops the 100 stacks where an M8
 strap covers only the end of a bank strap; every supply shape stays
 connected. Signals route on M2 to M7, and over the banks only
 on M6 and M7.

@@ -18,26 +18,15 @@ beside the two shadow SRAMs.
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
 again on the same layout on 25 December (28 passed; its figures in
-`runs/signoff.csv`). The top
-has been rebuilt by `make top-gds` on the bank's signed-off views with the
-placement of commit 46f7166, which spreads the merge's moved cells and caps
-the density at the spine's east end with a partial blockage, where the
-earlier builds' detailed routes left almost all of their last violations
-(runs `top-route-full`, `top-route-mouth`). Its global route ends at
-+11.5 ps setup at SS and +10.0 ps hold at FF (estimates), the first top
-global route of the flow to meet both, and its detailed route came down to
-68 violations in five iterations (2 h 22 min on 14 threads), 65 of them in
-the spine's lane and none left at the east mouth; it then ran on one thread
-(58 after another 1 h 35 min) and was stopped (run `top-route-spread`).
-The flow now stops the router after five iterations, so that the ECO, GDS
-and sign-off follow in one session (commit 13b5d3b), and fills the lane
-further in the global route's electrical repair, which leaves 1 pin over
-the slew limit instead of 14 (commit 4ce29a6). A `make top-gds` of that
-flow was in its detailed route when this was written. The core grid's
-via stacks from M5 to M8, which cut M6 along the lane's middle, now have
-three rows of cuts (commit 25f7d1c, not yet judged at detailed route). The top has no
-routed database, GDS or sign-off on this floorplan; its last full sign-off
-(`top-signoff`) is of the earlier layout. See Status.
+`runs/signoff.csv`). The top is not: it has no routed database, GDS or
+sign-off on its current floorplan, and its last full sign-off
+(`top-signoff`) is of an earlier layout. The top's detailed route is what
+holds it. On the build of 643b965 (run `top-route-spread`) the router left
+68 violations after five iterations (2 h 22 min on 14 threads), 65 of them
+in the spine's lane of repeaters, and 57 of the 61 there within 0.15 um of
+one of the lane's M5 supply straps, where 22% of the lane's length is.
+The lane now keeps one strap of each supply in four (commit 60b1482, run
+`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route was running when this was written. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -46,22 +35,17 @@ routed database, GDS or sign-off on this floorplan; its last full sign-off
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
 views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
 top's placement and tree from run `top-crossbar-m6` (flow of commits d9e4745
-to 9f2a2d7; rebuilt with the same figures in run `top-grt-repair`), those of
-its global route and detailed-route iterations from run `top-grt-clock`
-(scratch runs of the flow of commits d7869ff and 8d9cdd4; the runs are
-scratch runs, not `make` stages), those of the `make` build on the
-wider mouth from run `top-route-mouth` (flow of commit 9cd184e, ECO of
-a6d9534), those of the `make` build with the spread mouth from run
-`top-route-spread` (flow of commits 643b965 and 4ce29a6), and the top's sign-off
-figures from run `top-signoff` (commit fda5c98, the earlier floorplan and
-tree). Timing before detailed routing
-uses estimated parasitics and the SRAMs' typical-only views (with a 10%
-derate), so it is an estimate.
+to 9f2a2d7), those of its current global route from run `top-lane-straps`
+(`make top-gds` of commit 3af1f0a), those of its last detailed route from
+run `top-route-spread` (`make` of 643b965), and the top's sign-off figures
+from run `top-signoff` (commit fda5c98, an earlier floorplan and tree).
+Timing before detailed routing uses estimated parasitics and the SRAMs'
+typical-only views (with a 10% derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +14.2 ps after the tree, -8.2 ps after the global route's repair with the tree held in place (scratch `probe-bal`) and -22.5 ps with the flow of 8d9cdd4 from placement (scratch `probe-full`), 1,561 and 1,979 overflows, +1.3 ps with hold cells sized down (scratch `probe-e2`); -53.2 ps on the wider mouth (`make`, 1,313 overflows), +10.7 ps after the top's ECO tried on its parasitics; +11.5 ps after the global route's repair with the spread mouth (`make` of 643b965, 1,844 overflows; estimates), +2.9 ps with the lane filled further (`make` of 4ce29a6); last top sign-off -299.8 ps | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-full`, `top-route-mouth`, `top-route-spread`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -2.3 ps after the tree, +10.0 ps at FF after the global route's repair (scratches `probe-bal` and `probe-full`, and the `make` build on the wider mouth; +9.5 ps after its ECO tried, estimates), +10.0 ps at FF and +21.1 ps at SS with the spread mouth (`make`, estimate); last top sign-off -123.4 ps at FF | `bank-pin-edge`, `top-crossbar-m6`, `top-grt-clock`, `top-route-mouth`, `top-route-spread`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +0.1 ps after the global route's repair (`make` of 3af1f0a, estimate; +2.9 ps on the 4ce29a6 build); last top sign-off -299.8 ps (old layout) | `bank-pin-edge`, `top-lane-straps`, `top-route-spread`, `top-signoff` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top +10.0 ps at FF and +16.1 ps at SS after the global route's repair (`make` of 3af1f0a, estimate); last top sign-off -123.4 ps at FF (old layout) | `bank-pin-edge`, `top-lane-straps`, `top-signoff` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -75,7 +59,7 @@ derate), so it is an estimate.
 | power | | bank 69.4 mW from the workload | `bank-pin-edge` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: 68 router violations after five iterations of the detailed route, 65 in the spine's lane (`make` of 643b965, no GDS, run `top-route-spread`); last GDS (run `top-signoff`) 6,692 DRC markers and 274 shorts in the old spine | `bank-pin-edge`, `top-signoff` |
+| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: no GDS on the current floorplan; 68 router violations after five detailed-route iterations on the 643b965 build, 65 in the spine's lane (run `top-route-spread`); the build of 3af1f0a was routing when this was written (run `top-lane-straps`); last top GDS (run `top-signoff`, old layout) 6,692 DRC markers and 274 shorts | `bank-pin-edge`, `top-route-spread`, `top-lane-straps`, `top-signoff` |
 
 ## Status
 
@@ -109,109 +93,25 @@ Closed:
 - own checks written, each seen to fail on damaged inputs
   (`make owncheck-bad`, `make handoff-bad`).
 
-Open (each has a row in `signoff/pending`):
+Open (each has a row in `signoff/pending`, with its best figure and
+cause):
 
-- Top (runs `top-crossbar-m6` and `top-grt-repair`, on the bank views of
-  run `bank-pin-edge`, which rebuild byte for byte): setup +14.2 ps at SS
-  and hold -2.3 ps at FF after the tree (estimates). The global route's
-  capacity over the banks and its clock layers were fixed in run
-  `top-crossbar-m6`; eight rounds leave 1,621 overflows. Run
-  `top-grt-repair` made the global route's repair finish (the incremental
-  routes and the resizer had run fifty and eight rip-up rounds by default),
-  repaired the scan enable after the gate copies, and added an electrical
-  repair: no scan-enable pin is over the slew limit any more, 86 other
-  pins still are (worst 607.3 ps), setup reads -114.4 ps and hold +10.0 ps
-  at FF (scratch). The first detailed-route iteration leaves 22,491 to
-  24,157 violations, in the spine and in the strips' cell bands (9,650 in
-  the spine, 14,243 in the strips, 264 over the banks), and the second
-  runs about an hour: the route was stopped. The worst setup path leaves a
-  weak bank output through 41.5 fF of detoured wire. The flow now buffers
-  each bank output in the lane beside its pin and legalizes the electrical
-  repair's buffers before timing repair: with both (scratch `probe-ob`)
-  the first route reads -10.5 ps instead of -27.7 ps, but the hold repair
-  then puts two hold cells (326 ps at SS) on configuration inputs that need
-  about 65 ps at FF, and setup ends at -105.8 ps (hold -4.0 ps at FF, 52
-  pins over the slew limit). Run `top-grt-clock` found the cause: the
-  legalization in the incremental routes moved the clock trunk's buffers
-  by 1 um, their nets were rerouted round the crossbar's M6 trunks, and
-  the east strip's clock came 55 ps later at FF than the west's. With every
-  tree cell held in place the global route ends at -8.2 ps setup and
-  +10.0 ps hold at FF (scratch `probe-bal`), and with the flow of 8d9cdd4
-  from placement at -22.5 ps and +10.0 ps with 48 pins over the slew limit
-  (scratch `probe-full`, whose first route detoured both strips' trunk
-  nets, 50 ps of skew at SS that the flow does not yet correct). The
-  detailed route of `probe-bal` left 25,187 violations after its first
-  iteration, 5,097 after its second and 2,978 after its third, and was
-  still running when
-  the session's records were written. Spreading the strips (placement
-  density 0.40) halved the global route's overflow but did not lower the
-  first iteration's violations (26,027), so the density stays 0.60. A
-  buffer ECO after the detailed route costs a full detailed route here
-  (the router started over on the bank),
-  so the routed ECO is held to Vt swaps.
-- Run `top-route-full` routed the committed flow's global route (scratch
-  `probe-full`) with ten threads: 24,609 violations after the first
-  iteration, 77 after the tenth, 76 of them in the east strip's mouth, the
-  22 um gap between the two prefix register files; the route had not
-  finished when the session's records were written. Its -22.5 ps setup
-  came from six HB4 hold cells on configuration inputs (hold slack 83 ps
-  at FF); the global route now sizes such cells down and repairs slew a
-  second time on the legalized nets: +1.3 ps setup, +10.0 ps hold at FF,
-  29 pins over the slew limit (worst 444.0 ps; scratch `probe-e2`).
-- Run `top-route-mouth` rebuilt the top with `make top-gds` on prefix
-  register files 20 um from the spine (a 50 um mouth instead of 22 um).
-  The global route's overflow fell from 1,979 to 1,313, but the detailed
-  route's violations did not: 27,331 after the first iteration, 5,545
-  after the second (1,381 of them in the mouth, against 1,526 on the
-  narrow mouth), 3,526 after the third, 583 after the fourth (312 in
-  the mouth, against 243) and 200 after the sixth (192 in the mouth,
-  against 151 of 154); the route was running when
-  this was written and goes on into the ECO and GDS stages. Cause: the
-  placement moves the merge's input logic to the east strip at its old
-  height and holds it fixed, so it stacks at the spine's height just east
-  of the register files (densest 4 um square 0.87 after the tree). A
-  partial blockage (scratch `probe-pb`) does not move fixed cells, and a
-  third, free placement (scratch `probe-inc`) spreads them but lets them
-  drift back west (setup -47.5 ps at placement). The global route's
-  -53.2 ps is again a configuration input behind an HB4 hold cell: the
-  hold-cell trim reads slacks on wires that its own trial swaps dropped
-  (found, not yet fixed in the flow). The top's ECO now swaps the slowest
-  cells first and undoes a swap that breaks hold: on that global route's
-  parasitics, +10.7 ps setup with hold +9.5 ps at FF, where the common ECO
-  left hold at -0.4 ps.
-- Run `top-route-spread` removed that cause. Each moved merge cell now
-  takes the nearest 2.16 um square of the strip with room at a density of
-  0.35 (commit c58682b): the column of cells east of the register files
-  went, but the spine's end stayed as full (0.70 of its area after the
-  tree in 6 x 12 um, 1,599 pins), since the second placement filled it
-  with other cells. A third global placement of the strip alone diverged
-  (GPL-0305) in four forms. A partial blockage of 30% at the spine's end for
-  the second placement (commit 46f7166) brings that window to 0.43 and 859
-  pins, and setup after the tree from -45.9 ps to -18.2 ps (scratch
-  `probe-pb2`). The hold-cell trim now estimates the wires again after each
-  trial. The `make` build of 643b965 placed exactly as the probe did; its
-  global route has 1,844 overflows (on M6 over the banks and in the spine,
-  none in the east strip) and ends at +11.5 ps setup at SS, +10.0 ps hold
-  at FF and 14 pins over the slew limit (worst 463.9 ps). Its detailed
-  route left 24,557, 4,327, 2,703, 308 and 68 violations after its first
-  five iterations (2 h 22 min on 14 threads; 27,331 and 259 on the
-  unspread mouth): the east mouth is clean, and 65 of the 68 stand in the
-  spine's lane, shorts and spacings among the lane's repeater nets and its
-  supply. The sixth iteration ran on one thread for 1 h 35 min and left 58,
-  and the route was stopped in the seventh. The router now stops after
-  iteration 4 (commit 13b5d3b). The 14 slew pins were the far ends of 174
-  to 200 um nets whose buffers a full lane (half of each 8 um bin) had sent
-  to the east strip's edge; the electrical repair now fills the lane to
-  0.65 (commit 4ce29a6), and the `make` build of that flow ends its global
-  route with 1 pin over the limit (403.5 ps), setup +2.9 ps at SS and hold
-  +10.0 ps at FF. Its detailed route, ECO, GDS and sign-off were running
-  when this was written. The probe's
-  global route, from the same placement, differed from the first
-  electrical repair on (+10.3 ps), so that repair does not repeat exactly.
-- The top's last sign-off (run `top-signoff`) is of the earlier layout;
-  its misses stay listed until the top is signed off again. `make signoff`
-  has not been run end to end from a clean checkout, and `make flat-timing`
-  and `make ir-sum` have not run on the new bank.
+- The top's layout. The path to the current floorplan is in the run
+  records (`runs/index.rst`): the crossbar's trunks on M6 over the banks
+  and a lane of repeaters in the spine (`top-crossbar-m6`,
+  `top-spine-lane`), the clock tree held in place at the global route
+  (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
+  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844; its detailed route was running when this was written, and no GDS or sign-off of it exists yet.
+- The top's sign-off misses of run `top-signoff` (old layout: setup
+  -299.8 ps, hold -155.7 ps, 6,692 DRC markers, 274 shorts, the SRAM
+  clocks on gated nets, no power or IR figure) stay listed until the top
+  is signed off again; each has been worked at its cause in the flow
+  (records above) and waits for a routed top.
+- `make signoff` has not run end to end from a clean checkout: the top
+  alone takes about 1 h 40 min from floorplan to global route and 2 h 30
+  min for the detailed route, with the ECO, GDS and its sign-off (about
+  1 h 30 min) after. `make flat-timing` and `make ir-sum` wait for the
+  top's sign-off outputs.
 - The engine's worst-case add takes about 55,000 cycles.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and about
