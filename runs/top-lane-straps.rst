@@ -210,7 +210,56 @@ Detailed route (``make`` of 3af1f0a)
 ------------------------------------
 
 The detailed route (``flow/top/route.tcl``, 14 threads, stopping after
-iteration 4) started at 13:20 from this global route, followed by the ECO,
-the GDS and ``signoff run signoff/lwaftr_top.toml --record``. It was in its
-first iteration when this was written; its figures are not in this record
-yet.
+iteration 4) started at 13:20 from this global route, to be followed by
+the ECO, the GDS and ``signoff run signoff/lwaftr_top.toml --record``.
+Violations after each iteration (``DRT-0199``) and, from the router's
+marker report ``route_drc.rpt-1.rpt``, where they stand, counted as in run
+``top-route-spread`` (spine y 176 to 187.5 um between the strips, east
+mouth x 314 to 336 um, y 157 to 207 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - ``make`` of 643b965
+     - ``make`` of 3af1f0a
+     - spine
+     - east mouth
+     - rest of the strips
+     - over the banks
+     - ended at
+   * - 0
+     - 24,557
+     - 15,534
+     -
+     -
+     -
+     -
+     - 13:57 (37 min)
+   * - 1
+     - 4,327 (spine 2,779, mouth 377, strips 1,093, banks 78)
+     - 2,117
+     - 697
+     - 363
+     - 1,002 (west 441, east 561)
+     - 55
+     - 14:41 (44 min)
+
+The thinned straps cut the first iteration's violations by 37% and the
+second's by half; the spine's share after iteration 1 fell from 2,779 to
+697, while the strips, the mouth and the banks stayed near their earlier
+counts. Of the 602 markers in the lane after iteration 1, 168 (28%) lie
+within 0.15 um of one of its 32 remaining straps, where 5.9% of the lane's
+length is, so the straps that are left still gather markers (measured as
+above, with the new floorplan's straps).
+
+.. image:: images/lwaftr_top_straps_drc_iter1.png
+   :alt: Router markers after the second iteration over the placement
+
+Markers after iteration 1 (2,117, red) over the build's placement, drawn by
+``scripts/congestion_map.py`` with ``DRC=1``: the lane is thinner than in
+run ``top-route-spread`` (its picture after the same iteration), the strips
+and the east mouth about as before.
+
+Iterations 2 to 4, the routed database, the ECO, the GDS and the sign-off
+were running when this record was written and are not in it.
