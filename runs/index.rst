@@ -423,7 +423,7 @@ Top
      - 0 after the global route's repair
      - +10.0 at FF, +16.1 at SS
      - 838 (M6 770); lane 52 after the repair, against 754
-     - 15,534 after the first iteration, 2,117 after the second (697 in the spine, against 2,779)
+     - 15,534 after the first iteration, 2,117 after the second (697 in the spine, against 2,779), 1,319 after the third (424 in the spine, 371 at the east mouth)
      - 363.96 um square, same placement as ``top-route-spread``
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,

@@ -244,6 +244,14 @@ mouth x 314 to 336 um, y 157 to 207 um):
      - 1,002 (west 441, east 561)
      - 55
      - 14:41 (44 min)
+   * - 2
+     - 2,703 (spine 1,830, mouth 292, strips 557, banks 24)
+     - 1,319
+     - 424
+     - 371
+     - 508 (west 233, east 275)
+     - 16
+     - 15:03 (22 min)
 
 The thinned straps cut the first iteration's violations by 37% and the
 second's by half; the spine's share after iteration 1 fell from 2,779 to
@@ -261,5 +269,10 @@ Markers after iteration 1 (2,117, red) over the build's placement, drawn by
 run ``top-route-spread`` (its picture after the same iteration), the strips
 and the east mouth about as before.
 
-Iterations 2 to 4, the routed database, the ECO, the GDS and the sign-off
+After iteration 2 the densest 10 um squares are at the east mouth (x 320
+to 340 um, y 170 to 190 um: 94, 88 and 80 markers), where the mouth now
+holds more than before (371 against 292), and the spine holds 424 against
+1,830.
+
+Iterations 3 and 4, the routed database, the ECO, the GDS and the sign-off
 were running when this record was written and are not in it.

@@ -26,7 +26,7 @@ holds it. On the build of 643b965 (run `top-route-spread`) the router left
 in the spine's lane of repeaters, and 57 of the 61 there within 0.15 um of
 one of the lane's M5 supply straps, where 22% of the lane's length is.
 The lane now keeps one strap of each supply in four (commit 60b1482, run
-`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route left 15,534 violations after the first iteration and 2,117 after the second, against 24,557 and 4,327 on the 643b965 build, and was running when this was written. See Status.
+`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route left 15,534, 2,117 and 1,319 violations after its first three iterations, against 24,557, 4,327 and 2,703 on the 643b965 build, and was running when this was written. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -101,7 +101,7 @@ cause):
   and a lane of repeaters in the spine (`top-crossbar-m6`,
   `top-spine-lane`), the clock tree held in place at the global route
   (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
-  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route left 15,534 violations after the first iteration and 2,117 after the second (697 of them in the spine, against 2,779), and was running when this was written; no GDS or sign-off of it exists yet.
+  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route left 15,534, 2,117 and 1,319 violations after its first three iterations (424 of the last in the spine, against 1,830, and 371 at the east mouth, against 292), and was running when this was written; no GDS or sign-off of it exists yet.
 - The top's sign-off misses of run `top-signoff` (old layout: setup
   -299.8 ps, hold -155.7 ps, 6,692 DRC markers, 274 shorts, the SRAM
   clocks on gated nets, no power or IR figure) stay listed until the top
