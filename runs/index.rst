@@ -418,12 +418,12 @@ Top
      - 24,557 after the first iteration, 4,327, 2,703, 308, 68 after the fifth (65 in the spine's lane, the east mouth clean), 58 after the sixth (1 h 35 min on one thread)
      - 363.96 um square, 37,031 cells after the tree
    * - ``top-lane-straps``, ``make top-gds`` of 60b1482 and 3af1f0a: the lane keeps one M5 strap of each net in four (its last router markers stood at the straps); a placement estimate clears the estimator's list of changed nets (EST-0104); a repair by routing the routed database again tried on the bank (DRT-1231)
-     - global route; detailed route running when recorded
+     - detailed route (five iterations, 1 h 57 min); ECO, GDS and sign-off running when recorded
      - +0.1 after the global route's repair, -74.1 on the first route
      - 0 after the global route's repair
      - +10.0 at FF, +16.1 at SS
      - 838 (M6 770); lane 52 after the repair, against 754
-     - 15,534 after the first iteration, 2,117 after the second (697 in the spine, against 2,779), 1,319 after the third (424 in the spine, 371 at the east mouth)
+     - 15,534 after the first iteration, 2,117 after the second (697 in the spine, against 2,779), 1,319 after the third (424 in the spine, 371 at the east mouth), 39, and 6 after the fifth, none in the spine
      - 363.96 um square, same placement as ``top-route-spread``
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,

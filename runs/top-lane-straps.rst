@@ -252,6 +252,22 @@ mouth x 314 to 336 um, y 157 to 207 um):
      - 508 (west 233, east 275)
      - 16
      - 15:03 (22 min)
+   * - 3
+     - 308
+     - 39
+     -
+     -
+     -
+     -
+     - 15:14 (10 min)
+   * - 4
+     - 68 (65 in the lane)
+     - **6**, none in the spine
+     -
+     -
+     -
+     -
+     - 15:17 (4 min)
 
 The thinned straps cut the first iteration's violations by 37% and the
 second's by half; the spine's share after iteration 1 fell from 2,779 to
@@ -274,5 +290,13 @@ to 340 um, y 170 to 190 um: 94, 88 and 80 markers), where the mouth now
 holds more than before (371 against 292), and the spine holds 424 against
 1,830.
 
-Iterations 3 and 4, the routed database, the ECO, the GDS and the sign-off
-were running when this record was written and are not in it.
+The stage's five iterations took 1 h 57 min (2 h 22 min on the 643b965
+build). The 6 violations left (``route_drc.rpt-4.rpt``) are single metal
+spacings, none in the spine: two on M3 between a signal and ``VSS`` in the
+east strip (x 334.0, y 245.4 um and x 329.9, y 211.4 um), one on M4 between
+a shadow SRAM's read net and the other shadow SRAM's outline (x 343.4,
+y 197.1 um), and three on M6 between a signal and a supply over the banks
+(x 207.5, y 162.6 um; x 283.3, y 225.8 and 265.8 um).
+
+The routed database, the ECO, the GDS and the sign-off were running when
+this record was written and are not in it.

@@ -18,15 +18,14 @@ beside the two shadow SRAMs.
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
 again on the same layout on 25 December (28 passed; its figures in
-`runs/signoff.csv`). The top is not: it has no routed database, GDS or
-sign-off on its current floorplan, and its last full sign-off
-(`top-signoff`) is of an earlier layout. The top's detailed route is what
-holds it. On the build of 643b965 (run `top-route-spread`) the router left
+`runs/signoff.csv`). The top is not: it has no GDS or sign-off on its
+current floorplan, and its last full sign-off (`top-signoff`) is of an
+earlier layout. Its detailed route held it until the lane's straps were thinned. On the build of 643b965 (run `top-route-spread`) the router left
 68 violations after five iterations (2 h 22 min on 14 threads), 65 of them
 in the spine's lane of repeaters, and 57 of the 61 there within 0.15 um of
 one of the lane's M5 supply straps, where 22% of the lane's length is.
 The lane now keeps one strap of each supply in four (commit 60b1482, run
-`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route left 15,534, 2,117 and 1,319 violations after its first three iterations, against 24,557, 4,327 and 2,703 on the 643b965 build, and was running when this was written. See Status.
+`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route ends with 6 violations after five iterations, none in the spine, against 68 on the 643b965 build (1 h 57 min on 14 threads); the ECO, GDS and sign-off were running when this was written. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -59,7 +58,7 @@ typical-only views (with a 10% derate), so it is an estimate.
 | power | | bank 69.4 mW from the workload | `bank-pin-edge` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: no GDS on the current floorplan; 68 router violations after five detailed-route iterations on the 643b965 build, 65 in the spine's lane (run `top-route-spread`); the build of 3af1f0a 2,117 after two, against 4,327, and routing when this was written (run `top-lane-straps`); last top GDS (run `top-signoff`, old layout) 6,692 DRC markers and 274 shorts | `bank-pin-edge`, `top-route-spread`, `top-lane-straps`, `top-signoff` |
+| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: no GDS on the current floorplan; 68 router violations after five detailed-route iterations on the 643b965 build, 65 in the spine's lane (run `top-route-spread`); the build of 3af1f0a 6 after five, none in the spine, its GDS not yet written (run `top-lane-straps`); last top GDS (run `top-signoff`, old layout) 6,692 DRC markers and 274 shorts | `bank-pin-edge`, `top-route-spread`, `top-lane-straps`, `top-signoff` |
 
 ## Status
 
@@ -101,7 +100,7 @@ cause):
   and a lane of repeaters in the spine (`top-crossbar-m6`,
   `top-spine-lane`), the clock tree held in place at the global route
   (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
-  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route left 15,534, 2,117 and 1,319 violations after its first three iterations (424 of the last in the spine, against 1,830, and 371 at the east mouth, against 292), and was running when this was written; no GDS or sign-off of it exists yet.
+  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route ends with 6 violations after five iterations (15,534, 2,117, 1,319, 39 and 6), single metal spacings in the east strip and over the banks and none in the spine, against 68 on the 643b965 build; its ECO, GDS and sign-off were running when this was written.
 - The top's sign-off misses of run `top-signoff` (old layout: setup
   -299.8 ps, hold -155.7 ps, 6,692 DRC markers, 274 shorts, the SRAM
   clocks on gated nets, no power or IR figure) stay listed until the top
