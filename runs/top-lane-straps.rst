@@ -298,5 +298,50 @@ a shadow SRAM's read net and the other shadow SRAM's outline (x 343.4,
 y 197.1 um), and three on M6 between a signal and a supply over the banks
 (x 207.5, y 162.6 um; x 283.3, y 225.8 and 265.8 um).
 
-The routed database, the ECO, the GDS and the sign-off were running when
-this record was written and are not in it.
+ECO, GDS and sign-off
+---------------------
+
+After the fill and extraction the stage read -66.8 ps setup at SS and
+-4.2 ps hold at FF; the top's Vt-swap ECO (75 setup and 13 hold swaps)
+ended at -15.1 ps and +3.1 ps on the flow's own timing, and the GDS was
+written at 15:22. ``signoff run signoff/lwaftr_top.toml --record -j 12``
+then ran on it from 15:22 to 16:01 (figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lwaftr_top (not signed off): 18 passed; failed: gatesim,
+   equiv, rtl, power, ir, drc, lvs, levels; open: routing, slack, clocks,
+   electrical; not applicable: frozen, antenna, faults, record
+
+Of the failed checks, gatesim, equiv, rtl, power, drc, lvs and levels fail
+only because their pending rows from run ``top-signoff`` had nothing left
+to cover: the final netlist's simulations run, the SRAM clocks and the
+bank scan inputs prove, every register is proved equal to the RTL, the
+deck finds no DRC marker and LVS no short, and the bank level passes.
+Those rows are removed. What is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ir
+     - static drop 9.69% on ``VDD`` (67.8 mV at ``u_bank3``, x 245.5 um,
+       y 95.5 um) and 9.47% on ``VSS`` (66.3 mV at ``u_bank0``), against
+       2.0%, at 318.6 mW from the workload; the first measurement of the
+       top's drop, its cause not looked into yet
+   * - routing
+     - the router's 6 metal spacings above
+   * - slack
+     - setup +5.6 ps; hold -12.2 ps at FF on 7 of 16,560 endpoints (worst
+       ``cfg_in_last`` to ``u_engine.u_rx.cfg_in_ready``) and -9.4 ps at SS
+       on 3 (``cfg_in_data[50]``)
+   * - clocks
+     - port skew 50.8 ps at SS against 50 (one register); clock slew
+       156.9 ps at TT on 14 pins against 60, at ``u_engine.u_rx``
+   * - electrical
+     - 5 pins over the slew limit at SS, worst 352 ps against 320 at
+       ``wire15266/A``
+
+These are the pending rows now. The command was not run again with them,
+so its verdict on them (OPEN or FAIL) is not recorded.

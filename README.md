@@ -18,14 +18,12 @@ beside the two shadow SRAMs.
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
 again on the same layout on 25 December (28 passed; its figures in
-`runs/signoff.csv`). The top is not: it has no GDS or sign-off on its
-current floorplan, and its last full sign-off (`top-signoff`) is of an
-earlier layout. Its detailed route held it until the lane's straps were thinned. On the build of 643b965 (run `top-route-spread`) the router left
+`runs/signoff.csv`). The top is not (run `top-lane-straps`). Its detailed route held it until the lane's straps were thinned. On the build of 643b965 (run `top-route-spread`) the router left
 68 violations after five iterations (2 h 22 min on 14 threads), 65 of them
 in the spine's lane of repeaters, and 57 of the 61 there within 0.15 um of
 one of the lane's M5 supply straps, where 22% of the lane's length is.
 The lane now keeps one strap of each supply in four (commit 60b1482, run
-`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route ends with 6 violations after five iterations, none in the spine, against 68 on the 643b965 build (1 h 57 min on 14 threads); the ECO, GDS and sign-off were running when this was written. See Status.
+`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route ends with 6 violations after five iterations, none in the spine, against 68 on the 643b965 build (1 h 57 min on 14 threads). The top's sign-off on that build says SIGNOFF FAIL: setup is met (+5.6 ps), the final netlist's simulations, equivalence, power, DRC, LVS and the levels check pass, and what is left is the static IR drop (9.69% against 2.0%), the 6 router spacings, hold (-12.2 ps at FF on 7 endpoints, the worst from configuration inputs), clock slew and port skew on a few pins, and 5 pins over the slew limit. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -34,17 +32,18 @@ The lane now keeps one strap of each supply in four (commit 60b1482, run
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
 views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
 top's placement and tree from run `top-crossbar-m6` (flow of commits d9e4745
-to 9f2a2d7), those of its current global route from run `top-lane-straps`
-(`make top-gds` of commit 3af1f0a), those of its last detailed route from
-run `top-route-spread` (`make` of 643b965), and the top's sign-off figures
+to 9f2a2d7), those of its current layout and sign-off from run
+`top-lane-straps` (`make top-gds` of commit 3af1f0a, sign-off recorded in
+`runs/signoff.csv`), those of its last detailed route from
+run `top-route-spread` (`make` of 643b965), and the top's first sign-off
 from run `top-signoff` (commit fda5c98, an earlier floorplan and tree).
 Timing before detailed routing uses estimated parasitics and the SRAMs'
 typical-only views (with a 10% derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +0.1 ps after the global route's repair (`make` of 3af1f0a, estimate; +2.9 ps on the 4ce29a6 build); last top sign-off -299.8 ps (old layout) | `bank-pin-edge`, `top-lane-straps`, `top-route-spread`, `top-signoff` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top +10.0 ps at FF and +16.1 ps at SS after the global route's repair (`make` of 3af1f0a, estimate); last top sign-off -123.4 ps at FF (old layout) | `bank-pin-edge`, `top-lane-straps`, `top-signoff` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +5.6 ps at sign-off (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
+| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -12.2 ps at FF on 7 endpoints at sign-off (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -54,11 +53,11 @@ typical-only views (with a 10% derate), so it is an estimate.
 | cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,858 placed and 36,289 after the tree | `bank-pin-edge`, `top-crossbar-m6` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
 | routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-pin-edge`, `top-route` |
-| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top not measured; sum not measured | `bank-pin-edge`, `top-signoff` |
-| power | | bank 69.4 mW from the workload | `bank-pin-edge` |
+| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top 9.69% on VDD and 9.47% on VSS (fails); sum not run | `bank-pin-edge`, `top-lane-straps` |
+| power | | bank 69.4 mW, top 318.6 mW, both from the workload | `bank-pin-edge`, `top-lane-straps` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: signed off, 0 router markers; top: no GDS on the current floorplan; 68 router violations after five detailed-route iterations on the 643b965 build, 65 in the spine's lane (run `top-route-spread`); the build of 3af1f0a 6 after five, none in the spine, its GDS not yet written (run `top-lane-straps`); last top GDS (run `top-signoff`, old layout) 6,692 DRC markers and 274 shorts | `bank-pin-edge`, `top-route-spread`, `top-lane-straps`, `top-signoff` |
+| DRC, LVS, GDS | clean | bank: signed off; top: GDS written, DRC deck and LVS pass, 6 metal spacings left by the router (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
 
 ## Status
 
