@@ -100,16 +100,18 @@ cause):
   `top-spine-lane`), the clock tree held in place at the global route
   (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
   the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route ends with 6 violations after five iterations (15,534, 2,117, 1,319, 39 and 6), single metal spacings in the east strip and over the banks and none in the spine, against 68 on the 643b965 build; its ECO, GDS and sign-off were running when this was written.
-- The top's sign-off misses of run `top-signoff` (old layout: setup
-  -299.8 ps, hold -155.7 ps, 6,692 DRC markers, 274 shorts, the SRAM
-  clocks on gated nets, no power or IR figure) stay listed until the top
-  is signed off again; each has been worked at its cause in the flow
-  (records above) and waits for a routed top.
+- The top's sign-off (run `top-lane-straps`, make build of 3af1f0a): the
+  static IR drop, 9.69% on VDD and 9.47% on VSS against 2.0%, measured for
+  the first time and not yet looked into; 6 router spacings; hold -12.2 ps
+  at FF on 7 endpoints; clock slew on 14 pins and port skew 0.8 ps over on
+  one register; 5 pins over the slew limit. The rows of run `top-signoff`
+  that the new layout passes (simulations, equivalence, power, DRC, LVS,
+  levels) are removed.
 - `make signoff` has not run end to end from a clean checkout: the top
   alone takes about 1 h 40 min from floorplan to global route and 2 h 30
   min for the detailed route, with the ECO, GDS and its sign-off (about
   1 h 30 min) after. `make flat-timing` and `make ir-sum` wait for the
-  top's sign-off outputs.
+  top's IR drop to be fixed first.
 - The engine's worst-case add takes about 55,000 cycles.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and about
