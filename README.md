@@ -110,8 +110,8 @@ cause):
 - `make signoff` has not run end to end from a clean checkout: the top
   alone takes about 1 h 40 min from floorplan to global route and 2 h 30
   min for the detailed route, with the ECO, GDS and its sign-off (about
-  1 h 30 min) after. `make flat-timing` and `make ir-sum` wait for the
-  top's IR drop to be fixed first.
+  1 h 30 min) after. `make flat-timing` and `make ir-sum` have not run
+  on this layout yet.
 - The engine's worst-case add takes about 55,000 cycles.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and about
