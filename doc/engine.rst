@@ -95,9 +95,8 @@ already see the new word.
      - settled 10 slots with a half uncorrectable in both copies
    * - commands refused as damaged
      - 16
-     - adds and deletes refused for an uncorrectable candidate, adds
-       stopped by an unreadable victim, and binding reads with a half lost
-       in both copies
+     - adds and deletes refused for an uncorrectable candidate, and adds
+       stopped by an unreadable victim
 
 All three wrap and are cleared by reset. A status read takes them when the
 command starts, and no operation is pending then, so the table operation
@@ -133,8 +132,8 @@ A rule write with L of 32 or less pulses ``rule_wr_valid`` for one cycle
 and answers at once. A prefix write waits ten cycles before it pulses
 ``pfx_wr_valid`` and answers in the cycle after. A request accepted with the
 packet's last beat reads the prefix table at T7, ten edges later, and must
-still see the old prefix, while a request accepted after the response must
-see the new one.
+still see the old prefix, while a request accepted at or after the edge
+that loads the response must see the new one.
 
 A raw write with a slot below ``SLOTS`` and at least one replica starts one
 WRITE with the given word and replicas and answers after its ``op_start``.
@@ -149,13 +148,15 @@ Both commands begin like an add. The header's key is hashed as the packet
 is taken, and a LOOKUP with the key and its four buckets is requested in the
 next cycle.
 
-A read that hits is followed by a READ of the hit slot. Each half is kept from the
-first READ that returns it without an uncorrectable error. If a half is
-still missing, a second READ with ``op_swap`` = 1 takes each half from the
-other replica. The response carries the state and prefix index of the key
-half, the slot of the LOOKUP and the interface ID. A read that misses
-answers not found with zero fields, also when ``lk_err`` is set, because
-the interface defines no damaged answer for a read.
+A read that hits is followed by a READ of the hit slot. Each half is kept
+from the first READ that returns it without an uncorrectable error. If a
+half is still missing, a second READ with ``op_swap`` = 1 takes each half
+from the other replica. A LOOKUP hit means that the slot's downstream copy
+has no uncorrectable error, so the two READs always complete the entry.
+The response carries the state and prefix index of the key half, the slot
+of the LOOKUP and the interface ID. A read that misses answers not found
+with zero fields, also when ``lk_err`` is set. A read therefore never
+answers damaged.
 
 A delete that hits a 11 entry writes the same key, prefix index and
 interface ID from the LOOKUP answer back with state 01. A delete that hits
@@ -318,21 +319,28 @@ runs these steps, and new commands wait until its response has left.
 
 The queue has four entries. When two scan results do not fit, the scan
 returns to their address and reads it again, so the scan can read every
-cycle without counting credits. A group takes 32 cycles to scan and every
-batch slot takes at least one operation of 32 cycles to settle, so after
-the first group the scan stays ahead of the settle. A batch of 64 adds
-settles in 128 operations.
+cycle without counting credits. A batch of 64 adds settles in 128
+operations.
+
+The scan reads all 32 addresses of every marked group, whether the group
+holds one batch slot or many. With a sparse batch the scan can fall
+behind, and a settle operation then starts more than 32 cycles after the
+previous one. For example, a batch that deletes two live keys, one at the
+first address of a marked group and one at the last address of the next
+marked group, leaves the queue empty while the scan crosses the second
+group.
 
 Throughput
 ----------
 
 Every command that changes the table keeps the pacer busy. An add without
 moves is a LOOKUP and a WRITE, a delete likewise, and the commit's settle
-runs its READs and WRITEs back to back. Decode, the hash, the candidate
-reads and the response all fit in the 32 cycles between two operations.
-The only idle slots in a stream of changes are the commit's wait for the
-view switch (8 cycles) and for the switch back (12 cycles), and these
-overlap the next operation's spacing. In the same simulation, 12 batches
+runs its READs and WRITEs back to back while its queue holds a slot.
+Decode, the hash, the candidate reads and the response all fit in the 32
+cycles between two operations. The commit's wait for the view switch (8
+cycles) and for the switch back (12 cycles) overlap the next operation's
+spacing. A sparse batch can leave the pacer idle during its settle, as
+described under Commit and settle. In the same simulation, 12 batches
 of 64 random adds, replaces and deletes, each with its commit, ran 3,742
 table operations in 119,748 cycles, which is 31.25 per 1,000 cycles, the
 pacing limit.
@@ -349,8 +357,6 @@ Errors
      - status damaged, no operation after the LOOKUP, counted
    * - add, a victim with a half lost in both replicas
      - status damaged, nothing written, counted
-   * - binding read, a half still missing after the swapped READ
-     - status damaged, counted
    * - settle, a 10 slot with a half lost in both replicas
      - slot written zero, counted as lost
    * - single error in a READ or LOOKUP answer

@@ -309,10 +309,11 @@ a reset always covers all of it.
 The three readies (``us_req_ready``, ``ds_req_ready`` and
 ``cfg_in_ready``) fall at the first edge that samples ``rst_n`` low, and
 every request, beat and response in flight is dropped, apart from an answer
-already loaded at that edge. After the reset
-ends, the banks clear their SRAMs in 256 cycles and the engine clears the
-shadow in 2,048 cycles, and the readies stay low until both have ended,
-however short the reset was. The testbench requires them to rise within
+already loaded at that edge and a response beat that the CPU port takes at
+the next edge. The CPU port must therefore discard a response that the
+reset cuts short. After the reset ends, the banks clear their SRAMs in 256
+cycles and the engine clears the shadow in 2,048 cycles, and the readies
+stay low until both have ended, however short the reset was. The testbench requires them to rise within
 64 cycles after those 2,048. The rules, the open batch and the status
 counters are cleared as well, and the prefix table is not (see After
 power-up). The interface document (section "Reset") gives the exact
@@ -637,8 +638,9 @@ pacing of its own, but long batches take time. An add that finds a free
 slot takes two table operations (64 cycles), and a delete the same. The
 update engine document derives the worst case, about 55,400 cycles
 (55 us at 1.0 GHz) for a replace that needs three moves, and a table full
-answer can take nearly as long. Each commit settles every slot of its
-batch at the same pace, so a batch of 64 adds takes 128 more operations.
+answer can take nearly as long. Each commit also settles every slot of
+its batch, at one operation per 32 cycles at most, so a batch of 64 adds
+takes 128 more operations.
 
 Two answers need action. Table full (0x02) changes nothing, so the batch can
 go on or be committed without that binding. Note that a slot freed by a

@@ -14,8 +14,10 @@ Conventions
 
 A transfer on a valid/ready port takes place at a rising edge of ``clk``
 when both ``valid`` and ``ready`` are high in the cycle before that edge.
-That edge is the accepting edge. Cycle counts below count rising edges.
-"Edge n + 11" is the eleventh edge after the accepting edge n. An output
+That edge is the accepting edge. A valid may fall before its transfer, and
+nothing is taken then. On ``cfg_out`` the slice holds each beat until it is
+taken, apart from a reset (see Reset). Cycle counts below count rising
+edges. "Edge n + 11" is the eleventh edge after the accepting edge n. An output
 that is "loaded at edge m" changes just after edge m and is sampled by a
 receiver at edge m + 1.
 
@@ -338,11 +340,14 @@ malformed, 0x04 bad argument, 0x05 damaged.
      - 1
      - zero, with the received opcode in bits 63:56
 
+Bits that no field uses are zero. For example, an add that answers table
+full carries zero in header bits 47:0.
+
 A packet is malformed when its opcode is unknown or its length differs
-from the table above. The slice then consumes its beats up to ``last``,
-changes nothing and answers status 0x03. A rule write with L > 32, or a
-raw write with a slot number of ``SLOTS`` or more or no replica selected,
-answers status 0x04 and changes nothing.
+from the table above, whatever its fields hold. The slice then consumes its
+beats up to ``last``, changes nothing and answers status 0x03. A rule write
+with L > 32, or a raw write with a slot number of ``SLOTS`` or more or no
+replica selected, answers status 0x04 and changes nothing.
 
 Rule write
 ~~~~~~~~~~
@@ -403,8 +408,8 @@ Binding read
 Looks the key up in the staged table and returns the entry, reading each
 half from the other replica if the first has an uncorrectable error. A key
 that is absent answers not found, with the other fields zero, even when a
-candidate slot is uncorrectable. An entry with a half lost in both copies
-answers damaged and is counted in status.
+candidate slot is uncorrectable. A read never answers damaged, because a
+key whose downstream copy is uncorrectable is not found.
 
 Raw write
 ~~~~~~~~~
@@ -461,8 +466,8 @@ Ordering
      - No effect on lookups until the commit.
    * - prefix write under traffic
      - Lookups accepted up to its last beat see the old value, and those
-       accepted after its response see the new one. In between the order
-       is free.
+       accepted at or after the edge that loads its response see the new
+       one. In between the order is free.
    * - ``cfg_out_ready`` held low
      - The response waits. No later command starts. ``cfg_in_ready`` may
        stay high until the input buffer is full.
@@ -487,12 +492,16 @@ The ready outputs fall at the first edge that samples ``rst_n`` low, edge r.
 Every request or beat in flight at edge r, including one accepted at that
 edge, is dropped, and no output follows for it. An answer loaded at edge r
 itself (for a request accepted at edge r - 11) still appears, because the
-core takes the reset one edge later. Reset clears the rules, the batch,
-the view (01) and the status counters, and then the table: every slot of
-every bank and every shadow word is written zero, which takes 2,048
-cycles. ``us_req_ready``, ``ds_req_ready`` and ``cfg_in_ready`` stay low
-until the clear has ended, however short the reset was. The prefix table
-is not cleared. Responses still queued are dropped.
+core takes the reset one edge later. A response beat on ``cfg_out`` at
+edge r can still be taken at edge r + 1. A beat not taken by then is
+dropped, so a response can be cut after its first beat, and the CPU port
+must discard a partial response after a reset.
+
+Reset clears the rules, the batch, the view (01) and the status counters,
+and then the table: every slot of every bank and every shadow word is
+written zero, which takes 2,048 cycles. ``us_req_ready``, ``ds_req_ready``
+and ``cfg_in_ready`` stay low until the clear has ended, however short the
+reset was. The prefix table is not cleared.
 
 The first request accepted after the clear is answered normally, from an
 empty table, as a map miss because no rule is valid.

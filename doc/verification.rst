@@ -24,14 +24,16 @@ with.
 
 The model applies each command when its last beat is accepted, and keeps
 every change that a lookup can see (a word, a prefix, a view switch) with
-the edge of that beat and the edge of the command's response. A request
-accepted up to the last beat must see the state before the change, and one
-accepted after the response must see the state after it. In between, the
-interface document leaves the order free, so the bench accepts the answer
-of any state in command order. The one exception is a commit's view switch.
-Once any request has been answered from the new generation, no request
-accepted later, in either direction, may be answered from the old one, and
-two requests accepted at the same edge must agree.
+the edge of that beat and the edge that takes the command's response. A
+request accepted up to the last beat must see the state before the change,
+and one accepted after the edge that takes the response must see the state
+after it. In between, the bench accepts the answer of any state in command
+order. This covers the window that the interface document leaves free, and
+also the cycles in which a loaded response waits to be taken. The one
+exception is a commit's view switch. Once any request has been answered
+from the new generation, no request accepted later, in either direction,
+may be answered from the old one, and two requests accepted at the same
+edge must agree.
 
 The path of a cuckoo move is not fixed by the interface. The model takes
 the shortest path and, among paths of equal length, the first in bank and
@@ -65,7 +67,10 @@ Every output is checked at every edge after the first reset:
 A request accepted eleven edges before the reset edge has its answer loaded
 at that edge. The bench accepts that answer or its absence, and checks its
 tag if it appears. Every later answer of a request accepted up to the
-reset edge is an error.
+reset edge is an error. A response beat that is on ``cfg_out`` at the
+reset edge may still be taken at the next edge, and is then checked
+against the model. Any later beat of a response from before the reset is
+an error.
 
 Runs
 ----
@@ -206,8 +211,9 @@ the update protocol models, are covered as follows.
    * - DR-3, R2-4
      - reset
      - Readies low from the first edge that samples reset until the clear
-       ends, for resets of one, two and five cycles. No answer or response
-       for anything accepted up to the reset edge.
+       ends, for resets of one, two and five cycles. Nothing accepted up to
+       the reset edge is answered later than that edge, apart from a
+       response beat taken at the next edge.
    * - DR-4, M7
      - ecc
      - An added entry with one damaged copy (either replica) is live and
