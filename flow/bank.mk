@@ -86,7 +86,7 @@ $(BANK_DIR)/placed.odb: $(BANK_DIR)/place.stamp
 	set -o pipefail; $(BANK_OPENROAD) flow/bank/place.tcl 2>&1 | tee $(BANK_DIR)/logs/place.log
 	test -f $@
 
-# clock tree, with setup repair at SS and hold repair at FF
+# clock tree, with setup and hold repair at SS and FF
 $(BANK_DIR)/cts.stamp: $(BANK_DIR)/placed.odb bank-force
 	$(call bank_stamp,$@,$(BANK_CTS_INPUTS))
 

@@ -104,7 +104,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
 	test -s $@
 
-# clock tree, with setup repair at SS and hold repair at FF
+# clock tree, with setup and hold repair at SS and FF
 $(TOP_BUILD)/cts.stamp: top-force $(TOP_BUILD)/placed.odb
 	$(call top_stamp,$@,$(TOP_CTS_INPUTS))
 

@@ -322,6 +322,21 @@ foreach net [$block getNets] {
 result [expr {$max_routing_layer eq "M5" && [llength $high] == 0}] routing-layers \
   "flow's top layer $max_routing_layer, supply shapes above it: [lrange [lsort -unique $high] 0 4]"
 
+# supply connections
+# Every supply shape must reach the grid, and every cell and SRAM its supply
+# pins.
+foreach net {VDD VSS} {
+  set error_file [file rootname $odb_file]_grid_$net.rpt
+  file delete $error_file
+  if {[catch {check_power_grid -net $net -error_file $error_file} connected]} {
+    result 0 supply/$net "check_power_grid stopped: $connected"
+  } elseif {$connected ne "1"} {
+    result 0 supply/$net "unconnected shapes or pins, listed in $error_file"
+  } else {
+    result 1 supply/$net "all shapes and pins connected"
+  }
+}
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 if {$failures} {
   exit 1

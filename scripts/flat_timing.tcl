@@ -3,6 +3,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set sessions {func SS func FF shift SS shift FF}
+set checks {setup hold}
 set path_cap 1000000
 
 proc setting {name args} {
@@ -47,7 +48,8 @@ if {$step eq "summary"} {
 
     # Every line is a Tcl list with a known keyword, and the section must end.
     set fields {}
-    set crossings {}
+    set crossings [dict create setup {} hold {}]
+    set totals {}
     set number 0
     foreach line $lines {
       incr number
@@ -57,67 +59,79 @@ if {$step eq "summary"} {
       }
       set words [lrange $line 1 end]
       switch -- [lindex $line 0] {
-        session - inputs - parasitics - clocks - estimate - total - end {
+        session - inputs - parasitics - clocks - estimate - end {
           dict set fields [lindex $line 0] $words
         }
         crossing {
-          if {[llength $words] != 6 || !([string is double -strict [lindex $words 2]] || [lindex $words 2] eq "none")
-              || ![string is integer -strict [lindex $words 3]]} {
+          if {[llength $words] != 7 || [lindex $words 0] ni $checks
+              || !([string is double -strict [lindex $words 3]] || [lindex $words 3] eq "none")
+              || ![string is integer -strict [lindex $words 4]]} {
             error "flat timing: $section_file line $number is not a crossing row"
           }
-          lappend crossings $words
+          dict lappend crossings [lindex $words 0] [lrange $words 1 end]
+        }
+        total {
+          if {[llength $words] != 3 || [lindex $words 0] ni $checks
+              || ![string is double -strict [lindex $words 1]] || ![string is integer -strict [lindex $words 2]]} {
+            error "flat timing: $section_file line $number is not a total row"
+          }
+          dict set totals [lindex $words 0] [lrange $words 1 end]
         }
         default {
           error "flat timing: $section_file line $number can't be parsed"
         }
       }
     }
-    foreach key {session inputs parasitics clocks estimate total end} {
+    foreach key {session inputs parasitics clocks estimate end} {
       if {![dict exists $fields $key]} {
         error "flat timing: $section_file has no '$key' line"
       }
     }
-    if {[dict get $fields session] ne [list $mode $corner [expr {$corner eq "SS" ? "setup" : "hold"}]]} {
+    if {[dict get $fields session] ne [list $mode $corner]} {
       error "flat timing: $section_file is of the session [dict get $fields session]"
-    }
-    if {[llength $crossings] != 1 + 4 * [llength $banks]} {
-      error "flat timing: $section_file has [llength $crossings] crossings"
-    }
-    lassign [dict get $fields total] total_worst total_failing
-    if {![string is double -strict $total_worst] || ![string is integer -strict $total_failing]} {
-      error "flat timing: $section_file has an unreadable total"
-    }
-    set crossing_worst [tcl::mathfunc::min {*}[lmap row $crossings {
-      expr {[lindex $row 2] eq "none" ? "Inf" : [lindex $row 2]}
-    }]]
-    if {abs($total_worst - $crossing_worst) > 0.01 || ($total_worst < 0) != ($total_failing > 0)} {
-      error "flat timing: $section_file has a total that its crossings don't give"
     }
     if {[lindex [dict get $fields estimate] 0] ne "0"} {
       lappend estimated "$mode $corner: [lindex [dict get $fields estimate] 1]"
     }
-
-    set check [lindex [dict get $fields session] 2]
-    set worst_crossing ""
-    lappend table "" "$mode mode, $check at $corner ([join [dict get $fields clocks] { }] clocks;\
-      parasitics: [join [dict get $fields parasitics] { }])"
-    lappend table [format "  %-24s %12s %10s  %s" crossing "worst (ps)" failing "worst path"]
-    foreach row $crossings {
-      lassign $row from to worst failing start end
-      set worst_text [expr {$worst eq "none" ? "no path" : [format %.1f $worst]}]
-      set path_text [expr {$worst eq "none" ? "" : "$start -> $end"}]
-      lappend table [format "  %-24s %12s %10d  %s" "$from -> $to" $worst_text $failing $path_text]
-      if {$worst ne "none" && abs($worst - $total_worst) <= 0.01 && $worst_crossing eq ""} {
-        set worst_crossing "$from -> $to"
-      }
-    }
-    lappend table [format "  %-24s %12.1f %10d" "all paths" $total_worst $total_failing]
-    if {$total_worst < 0} {
-      incr negative
-    }
-    lappend summary [format "%-5s %s %-5s worst %8.1f ps, %6d failing endpoints, worst crossing %s" \
-                       $mode $corner $check $total_worst $total_failing $worst_crossing]
     dict set inputs_of "$mode $corner" [dict get $fields inputs]
+
+    # Setup and hold are timed in every session, and either can fail it.
+    foreach check $checks {
+      set rows [dict get $crossings $check]
+      if {[llength $rows] != 1 + 4 * [llength $banks]} {
+        error "flat timing: $section_file has [llength $rows] $check crossings"
+      }
+      if {![dict exists $totals $check]} {
+        error "flat timing: $section_file has no $check total"
+      }
+      lassign [dict get $totals $check] total_worst total_failing
+      set crossing_worst [tcl::mathfunc::min {*}[lmap row $rows {
+        expr {[lindex $row 2] eq "none" ? "Inf" : [lindex $row 2]}
+      }]]
+      if {abs($total_worst - $crossing_worst) > 0.01 || ($total_worst < 0) != ($total_failing > 0)} {
+        error "flat timing: $section_file has a $check total that its crossings don't give"
+      }
+
+      set worst_crossing ""
+      lappend table "" "$mode mode, $check at $corner ([join [dict get $fields clocks] { }] clocks;\
+        parasitics: [join [dict get $fields parasitics] { }])"
+      lappend table [format "  %-24s %12s %10s  %s" crossing "worst (ps)" failing "worst path"]
+      foreach row $rows {
+        lassign $row from to worst failing start end
+        set worst_text [expr {$worst eq "none" ? "no path" : [format %.1f $worst]}]
+        set path_text [expr {$worst eq "none" ? "" : "$start -> $end"}]
+        lappend table [format "  %-24s %12s %10d  %s" "$from -> $to" $worst_text $failing $path_text]
+        if {$worst ne "none" && abs($worst - $total_worst) <= 0.01 && $worst_crossing eq ""} {
+          set worst_crossing "$from -> $to"
+        }
+      }
+      lappend table [format "  %-24s %12.1f %10d" "all paths" $total_worst $total_failing]
+      if {$total_worst < 0} {
+        incr negative
+      }
+      lappend summary [format "%-5s %s %-5s worst %8.1f ps, %6d failing endpoints, worst crossing %s" \
+                         $mode $corner $check $total_worst $total_failing $worst_crossing]
+    }
   }
 
   # report
@@ -150,7 +164,7 @@ if {$step eq "summary"} {
     exit 1
   }
   if {$negative} {
-    puts "FLAT TIMING FAIL: negative slack in $negative of 4 sessions"
+    puts "FLAT TIMING FAIL: negative slack in $negative of [expr {[llength $sessions] / 2 * [llength $checks]}] checks"
     exit 1
   }
   puts "FLAT TIMING PASS"
@@ -163,18 +177,8 @@ set corner [setting FLAT_CORNER]
 if {$mode ni {func shift}} {
   error "flat timing: FLAT_MODE is $mode, not func or shift"
 }
-switch -- $corner {
-  SS {
-    set delay max
-    set check setup
-  }
-  FF {
-    set delay min
-    set check hold
-  }
-  default {
-    error "flat timing: FLAT_CORNER is $corner, not SS or FF"
-  }
+if {$corner ni {SS FF}} {
+  error "flat timing: FLAT_CORNER is $corner, not SS or FF"
 }
 set estimate [setting FLAT_ESTIMATE 0]
 if {$estimate ni {0 1}} {
@@ -396,15 +400,15 @@ foreach bank $banks {
 
 set paths_file $session_dir/worst_paths.rpt
 set stream [open $paths_file w]
-puts $stream "Worst paths, $mode mode, $check at $corner, written by scripts/flat_timing.tcl"
+puts $stream "Worst paths, $mode mode at $corner, written by scripts/flat_timing.tcl"
 close $stream
 sta::set_report_path_format full_clock_expanded
 sta::set_report_path_digits 1
 
 # Failing endpoints and the worst path between two groups of cells. The path
 # is reported at once, since the next filtered search frees its arrivals.
-proc time_paths {label filter} {
-  set failing [find_timing_paths {*}$filter -path_delay $::delay -group_path_count $::path_cap \
+proc time_paths {label delay filter} {
+  set failing [find_timing_paths {*}$filter -path_delay $delay -group_path_count $::path_cap \
                  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
   if {[llength $failing] >= $::path_cap} {
     error "flat timing: $label has $::path_cap failing paths or more, past what is counted"
@@ -417,7 +421,7 @@ proc time_paths {label filter} {
   }
   set worst [lindex $failing 0]
   if {$worst eq ""} {
-    set worst [lindex [find_timing_paths {*}$filter -path_delay $::delay -group_path_count 1 -sort_by_slack] 0]
+    set worst [lindex [find_timing_paths {*}$filter -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   }
   if {$worst eq ""} {
     return [list none [dict keys $endpoints] - -]
@@ -435,48 +439,54 @@ proc time_paths {label filter} {
 }
 
 set rows {}
-set covered {}
-set crossing_worst ""
-foreach {from to} $crossings {
-  if {$to eq "other banks"} {
-    set targets {}
-    foreach bank $banks {
-      if {$bank ne $from} {
-        lappend targets {*}[dict get $ends $bank]
+foreach {check delay} {setup max hold min} {
+  set covered {}
+  set crossing_worst ""
+  foreach {from to} $crossings {
+    if {$to eq "other banks"} {
+      set targets {}
+      foreach bank $banks {
+        if {$bank ne $from} {
+          lappend targets {*}[dict get $ends $bank]
+        }
       }
+    } else {
+      set targets [dict get $ends $to]
     }
-  } else {
-    set targets [dict get $ends $to]
+    lassign [time_paths "$check, $from -> $to" $delay [list -from [dict get $starts $from] -to $targets]] \
+      slack endpoints start end
+    lappend rows [list crossing $check $from $to $slack [llength $endpoints] $start $end]
+    foreach endpoint $endpoints {
+      dict set covered $endpoint 1
+    }
+    if {$slack ne "none" && ($crossing_worst eq "" || $slack < $crossing_worst)} {
+      set crossing_worst $slack
+    }
+    puts [format "flat timing: %-5s %s %-5s %-24s %s" $mode $corner $check "$from -> $to" \
+            [expr {$slack eq "none" ? "no path" : [format "%.1f ps, %d failing" $slack [llength $endpoints]]}]]
   }
-  lassign [time_paths "$from -> $to" [list -from [dict get $starts $from] -to $targets]] slack endpoints start end
-  lappend rows [list crossing $from $to $slack [llength $endpoints] $start $end]
-  foreach endpoint $endpoints {
-    dict set covered $endpoint 1
-  }
-  if {$slack ne "none" && ($crossing_worst eq "" || $slack < $crossing_worst)} {
-    set crossing_worst $slack
-  }
-  puts [format "flat timing: %-5s %s %-24s %s" $mode $corner "$from -> $to" \
-          [expr {$slack eq "none" ? "no path" : [format "%.1f ps, %d failing" $slack [llength $endpoints]]}]]
-}
 
-# The crossings must hold every path of the design: the worst path and every
-# failing endpoint of an unfiltered search.
-lassign [time_paths "all paths" {}] total_worst total_endpoints
-if {$total_worst eq "none"} {
-  error "flat timing: no constrained path in the design"
-}
-if {abs($total_worst - $crossing_worst) > 0.01} {
-  error "flat timing: the worst path ($total_worst ps) lies in no crossing (their worst is $crossing_worst ps)"
-}
-set lost {}
-foreach endpoint $total_endpoints {
-  if {![dict exists $covered $endpoint]} {
-    lappend lost $endpoint
+  # The crossings must hold every path of the design: the worst path and
+  # every failing endpoint of an unfiltered search.
+  lassign [time_paths "$check, all paths" $delay {}] total_worst total_endpoints
+  if {$total_worst eq "none"} {
+    error "flat timing: no constrained $check path in the design"
   }
-}
-if {[llength $lost]} {
-  error "flat timing: [llength $lost] failing endpoints lie in no crossing, such as [lrange $lost 0 4]"
+  if {abs($total_worst - $crossing_worst) > 0.01} {
+    error "flat timing: the worst $check path ($total_worst ps) lies in no crossing (their worst is $crossing_worst ps)"
+  }
+  set lost {}
+  foreach endpoint $total_endpoints {
+    if {![dict exists $covered $endpoint]} {
+      lappend lost $endpoint
+    }
+  }
+  if {[llength $lost]} {
+    error "flat timing: [llength $lost] failing $check endpoints lie in no crossing, such as [lrange $lost 0 4]"
+  }
+  lappend rows [list total $check $total_worst [llength $total_endpoints]]
+  puts [format "flat timing: %-5s %s %s worst %.1f ps, %d failing endpoints" $mode $corner $check \
+          $total_worst [llength $total_endpoints]]
 }
 
 # Section for the summary
@@ -486,7 +496,7 @@ if {$estimate} {
 }
 set stream [open $session_dir/crossings.txt.part w]
 puts $stream "# Flat timing section, written by scripts/flat_timing.tcl"
-puts $stream [list session $mode $corner $check]
+puts $stream [list session $mode $corner]
 puts $stream [list inputs $top_netlist $bank_netlist [expr {$top_spef eq "" ? "no top SPEF" : $top_spef}] \
                 [expr {$bank_spef eq "" ? "no bank SPEF" : $bank_spef}]]
 puts $stream [list parasitics "$unannotated unannotated" "$partial partly annotated"]
@@ -495,9 +505,6 @@ puts $stream [list estimate {*}$estimate_words]
 foreach row $rows {
   puts $stream $row
 }
-puts $stream [list total $total_worst [llength $total_endpoints]]
 puts $stream [list end]
 close $stream
 file rename $session_dir/crossings.txt.part $session_dir/crossings.txt
-puts [format "flat timing: %-5s %s %s worst %.1f ps, %d failing endpoints" $mode $corner $check \
-        $total_worst [llength $total_endpoints]]

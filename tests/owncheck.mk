@@ -9,10 +9,12 @@ OWNCHECK_TOP_ODB ?= build/top/placed.odb
 OWNCHECK_TOP_NETLIST ?= build/top/placed.v
 OWNCHECK_MISSING = $(OWNCHECK_OUT)/missing
 OWNCHECK_DAMAGE = OWNCHECK_OUT=$(OWNCHECK_OUT) OWNCHECK_BANK_ODB=$(OWNCHECK_BANK_ODB) \
-  openroad -no_init -no_splash -threads 1 -exit tests/owncheck/damage.tcl
-OWNCHECK_CASES = good si_shared si_swap clock_open access_bypass slvt ir_good ir_over ir_rail
+  OWNCHECK_BANK_PLACED=$(OWNCHECK_BANK_PLACED) openroad -no_init -no_splash -threads 1 -exit tests/owncheck/damage.tcl
+OWNCHECK_BANK_PLACED ?= build/bank/placed.odb
+OWNCHECK_CASES = good si_shared si_swap clock_open access_bypass slvt ir_good ir_over ir_rail \
+  flat_good flat_hold_ss grid_cut
 
-owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat owncheck-pacing
+owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat owncheck-grid owncheck-pacing
 	@echo "owncheck: every check passed on its real input and failed on each damaged one"
 
 owncheck-inputs:
@@ -67,8 +69,15 @@ owncheck-ir: owncheck-inputs
 	  > $(OWNCHECK_OUT)/ir_rail.log
 	grep -H '^FAIL ir/lwaftr_bank: the ir check gives no drop/VSS' $(OWNCHECK_OUT)/ir_rail.log
 
-# Flat timing has no final netlists to pass on yet, so only missing inputs are run.
+# Flat timing: missing inputs, and sections in which only hold at SS fails
 owncheck-flat: owncheck-inputs
+	FLAT_DIR=$(OWNCHECK_OUT)/flat_good FLAT_STEP=summary \
+	  sta -no_init -threads 1 -exit scripts/flat_timing.tcl > $(OWNCHECK_OUT)/flat_good.log 2>&1
+	grep -H '^FLAT TIMING PASS' $(OWNCHECK_OUT)/flat_good.log
+	! FLAT_DIR=$(OWNCHECK_OUT)/flat_hold_ss FLAT_STEP=summary \
+	  sta -no_init -threads 1 -exit scripts/flat_timing.tcl > $(OWNCHECK_OUT)/flat_hold_ss.log 2>&1
+	grep -H '^func  SS hold  worst     -3.0 ps' $(OWNCHECK_OUT)/flat_hold_ss.log
+	grep -H '^FLAT TIMING FAIL: negative slack in 1 of 8 checks' $(OWNCHECK_OUT)/flat_hold_ss.log
 	! FLAT_DIR=$(OWNCHECK_OUT)/flat FLAT_STEP=session FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_TOP_NETLIST=$(OWNCHECK_MISSING)/top.v FLAT_BANK_NETLIST=$(OWNCHECK_MISSING)/bank.v \
 	  FLAT_TOP_SPEF=$(OWNCHECK_MISSING)/top.spef FLAT_BANK_SPEF=$(OWNCHECK_MISSING)/bank.spef \
@@ -77,6 +86,14 @@ owncheck-flat: owncheck-inputs
 	! FLAT_DIR=$(OWNCHECK_OUT)/flat FLAT_STEP=summary \
 	  sta -no_init -threads 1 -exit scripts/flat_timing.tcl > $(OWNCHECK_OUT)/flat_summary.log 2>&1
 	grep -H 'section of the func SS session .* is missing or empty' $(OWNCHECK_OUT)/flat_summary.log
+
+# Supply grid of the placed bank, with one row's VDD rail cut from the straps
+owncheck-grid: owncheck-inputs
+	! CHECK_ODB=$(OWNCHECK_OUT)/bank_grid_cut.odb openroad -no_init -threads 6 -exit scripts/check_floorplan.tcl \
+	  > $(OWNCHECK_OUT)/grid_cut.log 2>&1
+	grep -H '^FAIL supply/VDD: check_power_grid stopped: PSM-0069' $(OWNCHECK_OUT)/grid_cut.log
+	grep -H '^PASS supply/VSS' $(OWNCHECK_OUT)/grid_cut.log
+	grep -H '^FLOORPLAN CHECK FAIL (1)' $(OWNCHECK_OUT)/grid_cut.log
 
 # Held read swap in the merge. The bench stands in for the engine and starts
 # two READs with opposite swaps. The engine's 32 cycles and the shortest safe
@@ -98,4 +115,5 @@ owncheck-pacing:
 	grep -H 'held read swap changed between T0 and T6 of a READ' $(PACING_OUT)/gap10.log
 
 .PHONY: owncheck-bad owncheck-inputs owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat
+.PHONY: owncheck-grid
 .PHONY: owncheck-pacing

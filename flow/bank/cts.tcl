@@ -4,7 +4,7 @@ source flow/bank/settings.tcl
 source flow/common/load.tcl
 
 # corners
-# Setup is repaired at SS and hold at FF in one session, so both corners'
+# Setup and hold are repaired at SS and FF in one session, so both corners'
 # views are read here instead of through load_kit, which reads one.
 read_db $bank_dir/placed.odb
 define_corners SS FF

@@ -34,8 +34,9 @@ utl::info FLW 144 "ECO: $swaps Vt swaps."
 # The flow's hold repair reached +9.7 ps at FF on the global route, but the
 # extracted wires took it to +4.2 ps on a scan hop (run bank-pin-edge). Flat
 # timing reads a block's hold 4 to 6 ps worse, so the cells on the paths
-# under 8 ps go one flavour slower where setup has 40 ps to spare.
-set hold_swaps [eco_hold_vt_swaps FF 8 40 3]
+# under 8 ps at either corner go one flavour slower where setup has 40 ps
+# to spare.
+set hold_swaps [eco_hold_vt_swaps {FF SS} 8 40 3]
 utl::info FLW 146 "ECO: $hold_swaps hold Vt swaps."
 
 write_db $bank_dir/final.odb
@@ -52,4 +53,5 @@ report_stage "final"
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/final_hold.rpt
+report_checks -path_delay min -corner SS -group_path_count 10 -digits 1 > $report_dir/final_hold_ss.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt

@@ -1,5 +1,5 @@
 # Kit views at several corners in one session, for repair stages that time
-# setup at SS and hold at FF together. Timing views are never written from
+# setup and hold at SS and FF together. Timing views are never written from
 # such a session: with several corners loaded, a view gets the slow corner's
 # clock-to-output.
 

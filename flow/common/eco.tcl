@@ -63,15 +63,18 @@ proc slower_master {master} {
   return $slower
 }
 
-# Swap cells on the worst path to each hold endpoint under the target at the
-# fast corner one flavour slower, where the setup slack at the cell's output
-# stays above the given margin, for at most the given rounds. Returns the
-# number of swaps.
-proc eco_hold_vt_swaps {corner target setup_margin rounds} {
+# Swap cells on the worst path to each hold endpoint under the target at any
+# of the given corners one flavour slower, where the setup slack at the
+# cell's output stays above the given margin, for at most the given rounds.
+# Returns the number of swaps.
+proc eco_hold_vt_swaps {corners target setup_margin rounds} {
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $target \
-      -group_path_count 10000 -endpoint_path_count 1]
+    set ends {}
+    foreach corner $corners {
+      lappend ends {*}[find_timing_paths -path_delay min -corner $corner -slack_max $target \
+        -group_path_count 10000 -endpoint_path_count 1]
+    }
     if {![llength $ends]} {
       break
     }

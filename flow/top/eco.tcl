@@ -100,9 +100,9 @@ proc report_stage {stage} {
 report_stage "routed"
 set swaps [eco_vt_swaps_hold_safe ss 5 8 3]
 utl::info FLW 214 "ECO: $swaps Vt swaps."
-# hold at FF, as in the bank: cells on paths under 8 ps go one flavour
-# slower where their setup slack at SS stays above 40 ps
-set hold_swaps [eco_hold_vt_swaps ff 8 40 3]
+# hold at both corners, as in the bank: cells on paths under 8 ps go one
+# flavour slower where their setup slack stays above 40 ps
+set hold_swaps [eco_hold_vt_swaps {ff ss} 8 40 3]
 utl::info FLW 215 "ECO: $hold_swaps hold Vt swaps."
 
 write_db $build_dir/final.odb
@@ -119,4 +119,5 @@ report_stage "final"
 report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
   -digits 1 > $reports_dir/final_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $reports_dir/final_hold.rpt
+report_checks -path_delay min -corner ss -group_path_count 10 -digits 1 > $reports_dir/final_hold_ss.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_drv.rpt

@@ -18,8 +18,9 @@ read_lef $bank_views/lwaftr_bank.lef
 
 # Timing views
 source $platform_dir/liberty_suppressions.tcl
-# Hold is judged at FF and setup at SS. The SRAM views exist only at typical,
-# so they stand in both corners under the SDC's 10% derate.
+# Setup and hold are both timed at SS and at FF, and the repairs take each
+# endpoint's worse corner. The SRAM views exist only at typical, so they
+# stand in both corners under the SDC's 10% derate.
 define_corners ss ff
 set corner_tags {ss SS ff FF}
 foreach {corner tag} $corner_tags {

@@ -43,6 +43,86 @@ if {[string match ir_* $case]} {
   exit
 }
 
+# Flat timing sections
+# Four sessions in which every crossing has 5 ps of slack at setup and hold.
+# In flat_hold_ss, hold at SS in the func mode fails on the crossings into
+# u_bank0, and every other check still passes.
+if {[string match flat_* $case]} {
+  set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+  set crossings [list top top]
+  foreach bank $banks {
+    lappend crossings top $bank $bank top $bank $bank $bank "other banks"
+  }
+  foreach {mode corner} {func SS func FF shift SS shift FF} {
+    set session_dir $out_dir/$case/${mode}_$corner
+    file mkdir $session_dir
+    set stream [open $session_dir/crossings.txt w]
+    puts $stream "# Flat timing section, written by tests/owncheck/damage.tcl"
+    puts $stream [list session $mode $corner]
+    puts $stream [list inputs top.v bank.v top.spef bank.spef]
+    puts $stream [list parasitics "0 unannotated" "0 partly annotated"]
+    puts $stream [list clocks propagated]
+    puts $stream [list estimate 0]
+    foreach check {setup hold} {
+      set total 5.0
+      set failing 0
+      foreach {from to} $crossings {
+        set slack 5.0
+        set endpoints 0
+        if {$case eq "flat_hold_ss" && "$mode $corner $check $to" eq "func SS hold u_bank0"} {
+          set slack -3.0
+          set endpoints 2
+        }
+        set total [expr {min($total, $slack)}]
+        incr failing $endpoints
+        puts $stream [list crossing $check $from $to $slack $endpoints start_$from end_$to]
+      }
+      puts $stream [list total $check $total $failing]
+    }
+    puts $stream [list end]
+    close $stream
+    set stream [open $session_dir/worst_paths.rpt w]
+    puts $stream "Worst paths, $mode mode at $corner, written by tests/owncheck/damage.tcl"
+    close $stream
+  }
+  puts "owncheck: $case sections written"
+  exit
+}
+
+# Placed bank with one row's VDD rail cut from the straps: every M2 to M3
+# via on the rail nearest the core's middle is removed.
+if {$case eq "grid_cut"} {
+  read_db $::env(OWNCHECK_BANK_PLACED)
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set rail ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M2"
+          && ($rail eq "" || abs([$wire yMin] - $middle) < abs([$rail yMin] - $middle))} {
+        set rail $wire
+      }
+    }
+  }
+  set cut 0
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [string match VIA23* [[$wire getBlockVia] getName]]
+          && [$wire yMin] <= [$rail yMax] && [$wire yMax] >= [$rail yMin]
+          && [$wire xMin] <= [$rail xMax] && [$wire xMax] >= [$rail xMin]} {
+        odb::dbSBox_destroy $wire
+        incr cut
+      }
+    }
+  }
+  if {!$cut} {
+    error "owncheck: no M2 to M3 via on the VDD rail at y [$rail yMin]"
+  }
+  puts "owncheck: $cut vias removed from the VDD rail at y [$rail yMin]"
+  write_db $out_dir/bank_grid_cut.odb
+  exit
+}
+
 read_db $::env(OWNCHECK_BANK_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
