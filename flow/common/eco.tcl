@@ -70,27 +70,26 @@ proc slower_master {master} {
 proc eco_hold_vt_swaps {corners target setup_margin rounds} {
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends {}
-    foreach corner $corners {
-      lappend ends {*}[find_timing_paths -path_delay min -corner $corner -slack_max $target \
-        -group_path_count 10000 -endpoint_path_count 1]
-    }
-    if {![llength $ends]} {
-      break
-    }
-    # Slack queries drop the path ends, and a swap can drop pins, so each
-    # path's output pins are collected first and the cells chosen before
-    # any swap.
+    # Slack queries and the next corner's search drop the path ends, and a
+    # swap can drop pins, so each path's output pins are collected at once
+    # and the cells chosen before any swap.
     set paths {}
-    foreach end $ends {
-      set outputs {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend outputs $pin
+    foreach corner $corners {
+      set ends [find_timing_paths -path_delay min -corner $corner -slack_max $target \
+        -group_path_count 10000 -endpoint_path_count 1]
+      foreach end $ends {
+        set outputs {}
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "output"} {
+            lappend outputs $pin
+          }
         }
+        lappend paths $outputs
       }
-      lappend paths $outputs
+    }
+    if {![llength $paths]} {
+      break
     }
     set chosen [dict create]
     foreach outputs $paths {
