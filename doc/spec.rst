@@ -1134,12 +1134,15 @@ and the fast corner. Setup and hold must close in all four instances. We
 close the bank's own hold with a few picoseconds to spare, because flat
 timing sees each instance with the clock arrival that the top gives it.
 
-``make flat-timing`` has run once, on the layouts of runs ``top-signoff``
-and ``bank-signoff``, and failed in three of its four sessions. Setup in
-function mode missed by 479.8 ps on the write port from the top into
-``u_bank0``, and hold by 163.4 ps in both modes. Those layouts are older
-than the top's present floorplan and the bank of run ``bank-pin-edge``,
-so flat timing is still open.
+Each of its sessions, a mode at one corner, times both setup and hold, so
+eight checks must pass. On the layouts of run ``checks-hold-ss`` five of
+them fail. Setup at SS misses by 139.9 ps from the top into the banks on
+one bit of the downstream key (``dn_req_key[36]``), whose net into the
+four banks is never split because the banks' timing views put no slew
+limit on their pins, and by 3.9 ps from ``u_bank2`` to the top. Hold misses by
+6.3 ps at SS and 18.1 ps at FF on configuration inputs inside the top.
+Every crossing into or out of a bank keeps its hold, so flat timing is
+still open on setup and on the top's own hold.
 
 Cells and layers
 ----------------

@@ -425,6 +425,14 @@ Top
      - 838 (M6 770); lane 52 after the repair, against 754
      - 15,534 after the first iteration, 2,117 after the second (697 in the spine, against 2,779), 1,319 after the third (424 in the spine, 371 at the east mouth), 39, and 6 after the fifth, none in the spine
      - 363.96 um square, same placement as ``top-route-spread``
+   * - ``checks-hold-ss``, ``make`` of 19da37f from an empty build: flat timing times setup and hold in every session, the hold ECO of both levels looks at SS as well, the placed bank's supply is checked in CI; bank rebuilt and signed off (PASS), top routed, signed off (FAIL on two DRC rules) and timed flat
+     - sign-off of both levels, flat timing (5 of 8 checks fail)
+     - +10.4 after the global route's repair, -74.1 on the first route; +5.1 at sign-off; flat -139.9 (top into u_bank1)
+     - 0 after the global route's repair
+     - +10.0 at FF, +16.1 at SS after repair; -13.8 at FF at sign-off; flat -18.1 at FF, -6.3 at SS
+     - 838, as on the 3af1f0a build
+     - 16,040 after the first iteration, 2,069, 1,384, 56, and 23 after the fifth
+     - 363.96 um square, same placement as ``top-route-spread``
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions

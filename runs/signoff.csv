@@ -24,17 +24,17 @@ lwaftr_top,bench_model_add_moves_max,3
 lwaftr_top,bench_model_load_factor_pct,100
 lwaftr_top,bench_table_ops_per_kcycle,31.27
 lwaftr_top,bench_us_lookups_per_kcycle,976.92
-lwaftr_top,cell_area_um2,6224.39
+lwaftr_top,cell_area_um2,6225.34
 lwaftr_top,core_area_um2,132074
 lwaftr_top,die_area_um2,132467
 lwaftr_top,excepted_endpoints,0
 lwaftr_top,exceptions,2
-lwaftr_top,hold_slack_ns,-0.012189
+lwaftr_top,hold_slack_ns,-0.013849
 lwaftr_top,lookup_slot_cost,1000
 lwaftr_top,outline_aspect,1
 lwaftr_top,period_ns,1
-lwaftr_top,power_mw,318.599
-lwaftr_top,setup_slack_ns,0.005612
+lwaftr_top,power_mw,318.589
+lwaftr_top,setup_slack_ns,0.00511
 lwaftr_top,synth_cells,26661
 lwaftr_top,timed_endpoints,33614
-lwaftr_top,wire_length_um,694351
+lwaftr_top,wire_length_um,693062

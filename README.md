@@ -17,33 +17,38 @@ beside the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
-again on the same layout on 25 December (28 passed; its figures in
-`runs/signoff.csv`). The top is not (run `top-lane-straps`). Its detailed route held it until the lane's straps were thinned. On the build of 643b965 (run `top-route-spread`) the router left
-68 violations after five iterations (2 h 22 min on 14 threads), 65 of them
-in the spine's lane of repeaters, and 57 of the 61 there within 0.15 um of
-one of the lane's M5 supply straps, where 22% of the lane's length is.
-The lane now keeps one strap of each supply in four (commit 60b1482, run
-`top-lane-straps`). On the make build of that grid (commit 3af1f0a) the global route's overflow in the lane falls from 754 to 52 and its repair ends at +0.1 ps setup at SS and +10.0 ps hold at FF (estimates); its detailed route ends with 6 violations after five iterations, none in the spine, against 68 on the 643b965 build (1 h 57 min on 14 threads). The top's sign-off on that build says SIGNOFF FAIL: setup is met (+5.6 ps), the final netlist's simulations, equivalence, power, DRC, LVS and the levels check pass, and what is left is the static IR drop (9.69% against 2.0%), the 6 router spacings, hold (-12.2 ps at FF on 7 endpoints, the worst from configuration inputs), clock slew and port skew on a few pins, and 5 pins over the slew limit. See Status.
+again on the `make` build of commit 19da37f from an empty `build/` (run
+`checks-hold-ss`, 28 passed, the same figures). The top is not. Its
+sign-off on the `make` build of 19da37f (run `checks-hold-ss`) says
+SIGNOFF FAIL with 24 checks passed. Setup is met (+5.1 ps), and the final
+netlist's simulations, equivalence, power, LVS and the levels check pass.
+The DRC deck fails on two rules at two of the 23 markers that the router
+left. Also open are the static IR drop (9.69% against 2.0%), hold (-13.8 ps
+at FF on 6 endpoints, all from configuration inputs into `u_engine.u_rx`,
+whose clock leaf net gives the 14 clock-slew misses too), and 13 pins over
+the slew limit. Flat timing across both levels fails 5 of its 8 checks,
+the worst -139.9 ps of setup from the top into the banks on one unbuffered
+net. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
 ## Targets and measured results
 
 Figures of the bank come from run `bank-pin-edge` (flow of commit e21bea1,
-views committed in 76a1b68, sign-off recorded in 7f8caea), those of the
-top's placement and tree from run `top-crossbar-m6` (flow of commits d9e4745
-to 9f2a2d7), those of its current layout and sign-off from run
-`top-lane-straps` (`make top-gds` of commit 3af1f0a, sign-off recorded in
-`runs/signoff.csv`), those of its last detailed route from
-run `top-route-spread` (`make` of 643b965), and the top's first sign-off
-from run `top-signoff` (commit fda5c98, an earlier floorplan and tree).
-Timing before detailed routing uses estimated parasitics and the SRAMs'
-typical-only views (with a 10% derate), so it is an estimate.
+views committed in 76a1b68, sign-off recorded in 7f8caea; the `make` build
+of 19da37f in run `checks-hold-ss` gives the same views and figures), those
+of the top's placement and tree from run `top-crossbar-m6` (flow of commits
+d9e4745 to 9f2a2d7), and those of the top's current layout, its sign-off,
+flat timing and the IR sum from run `checks-hold-ss` (`make` of commit
+19da37f, sign-off recorded in `runs/signoff.csv`). Timing before detailed
+routing uses estimated parasitics and the SRAMs' typical-only views (with a
+10% derate), so it is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +5.6 ps at sign-off (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
-| hold at FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -12.2 ps at FF on 7 endpoints at sign-off (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | bank +8.0 ps signed off; top +5.1 ps at sign-off | `bank-pin-edge`, `checks-hold-ss` |
+| hold at SS and FF, 8 ps uncertainty | closed | bank +10.9 ps signed off; top -13.8 ps at FF on 6 endpoints and -1.3 ps at TT on 2 at sign-off | `bank-pin-edge`, `checks-hold-ss` |
+| flat timing | setup and hold closed in both modes at SS and FF, all four banks | fails 5 of 8 checks: setup -139.9 ps at SS (top into `u_bank1`), hold -6.3 ps at SS and -18.1 ps at FF (configuration inputs inside the top); every bank crossing keeps its hold | `checks-hold-ss` |
 | lookups per 1,000 cycles | at least 968 each way, 30 table operations, cost sum at least 999 | 976.9 upstream, 968.7 downstream, 31.27 operations, sum 1000.0 | testbench run `workload` (`make bench`) |
 | bank access | at most 6 cycles, equal for all banks | 6 cycles (T0 to T6) by construction, and an answer exactly 11 edges after acceptance in both directions on every checked request | testbench, all runs |
 | bank outline | aspect 1:1 to 1.3:1, 56% utilization, at most 24,200 um2 | 135.864 x 176.58 um (23,991 um2), aspect 1.2997 | `bank-pin-edge` |
@@ -53,11 +58,11 @@ typical-only views (with a 10% derate), so it is an estimate.
 | cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,858 placed and 36,289 after the tree | `bank-pin-edge`, `top-crossbar-m6` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
 | routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-pin-edge`, `top-route` |
-| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top 9.69% on VDD and 9.47% on VSS (fails); sum not run | `bank-pin-edge`, `top-lane-straps` |
-| power | | bank 69.4 mW, top 318.6 mW, both from the workload | `bank-pin-edge`, `top-lane-straps` |
+| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top 9.69% on VDD and 9.47% on VSS (fails); sum 10.25% and 9.95% (fails) | `bank-pin-edge`, `checks-hold-ss` |
+| power | | bank 69.4 mW, top 318.6 mW, both from the workload | `bank-pin-edge`, `checks-hold-ss` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: signed off; top: GDS written, DRC deck and LVS pass, 6 metal spacings left by the router (`make` of 3af1f0a) | `bank-pin-edge`, `top-lane-straps` |
+| DRC, LVS, GDS | clean | bank: signed off; top: GDS written and LVS passes, 23 markers left by the router, two of them failing the DRC deck (M4.S.2, M5.S.1) | `bank-pin-edge`, `checks-hold-ss` |
 
 ## Status
 
@@ -89,7 +94,10 @@ Closed:
   `make port-budgets` (run `handoff-views`, on the layouts of runs
   `top-signoff` and `bank-signoff`);
 - own checks written, each seen to fail on damaged inputs
-  (`make owncheck-bad`, `make handoff-bad`).
+  (`make owncheck-bad`, `make handoff-bad`). Flat timing times setup and
+  hold in every mode at SS and FF, the hold ECO of both levels looks at SS
+  as well as FF, and CI's bank check runs `check_power_grid` on both
+  supplies of the placed bank (run `checks-hold-ss`).
 
 Open (each has a row in `signoff/pending`, with its best figure and
 cause):
@@ -99,19 +107,26 @@ cause):
   and a lane of repeaters in the spine (`top-crossbar-m6`,
   `top-spine-lane`), the clock tree held in place at the global route
   (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
-  the lane's straps thinned (`top-lane-straps`). The make build of 3af1f0a ends its global route at +0.1 ps setup at SS, +10.0 ps hold at FF and one pin over the slew limit (330.6 ps against 320 ps), with 838 overflows on the first route against 1,844. Its detailed route ends with 6 violations after five iterations (15,534, 2,117, 1,319, 39 and 6), single metal spacings in the east strip and over the banks and none in the spine, against 68 on the 643b965 build; its ECO, GDS and sign-off were running when this was written.
-- The top's sign-off (run `top-lane-straps`, make build of 3af1f0a): the
-  static IR drop, 9.69% on VDD and 9.47% on VSS against 2.0%, measured for
-  the first time and not yet looked into; 6 router spacings; hold -12.2 ps
-  at FF on 7 endpoints; clock slew on 14 pins and port skew 0.8 ps over on
-  one register; 5 pins over the slew limit. The rows of run `top-signoff`
-  that the new layout passes (simulations, equivalence, power, DRC, LVS,
-  levels) are removed.
-- `make signoff` has not run end to end from a clean checkout: the top
-  alone takes about 1 h 40 min from floorplan to global route and 2 h 30
-  min for the detailed route, with the ECO, GDS and its sign-off (about
-  1 h 30 min) after. `make flat-timing` and `make ir-sum` have not run
-  on this layout yet.
+  the lane's straps thinned (`top-lane-straps`). The `make` build of
+  19da37f (run `checks-hold-ss`) ends its global route at +10.4 ps setup
+  at SS and +10.0 ps hold at FF, and its detailed route with 23 markers
+  after five iterations (1 h 13 min on 14 threads), 13 of them at the
+  spine's east mouth. The 3af1f0a build of the same scripts left 6.
+- The top's sign-off (run `checks-hold-ss`): two DRC rules at router
+  markers; the static IR drop, 9.69% on VDD and 9.47% on VSS against
+  2.0%, not yet looked into; hold -13.8 ps at FF on 6 configuration
+  inputs, and clock slew on 14 pins, both from one clock leaf net of
+  `u_engine.u_rx` that spans 145 um; 13 pins over the slew limit.
+- Flat timing (run `checks-hold-ss`): setup -139.9 ps from the top into
+  the banks on `dn_req_key[36]`, whose net the top's repairs never split
+  because the banks' timing views set no slew limit on their pins, -3.9 ps
+  from `u_bank2` to the top, and the top's own configuration-input hold
+  misses. `make ir-sum`: 10.25% on VDD and 9.95% on VSS against 3%.
+- `make signoff` has not run end to end from a clean checkout in one
+  command. Its steps ran one by one from an empty `build/` in run
+  `checks-hold-ss`: both levels to GDS in about 2 h 20 min, the two
+  sign-offs, flat timing and the IR sum. `make scan-flush`, `xcheck`,
+  `targets`, `handoff` and `port-budgets` have not run on these layouts.
 - The engine's worst-case add takes about 55,000 cycles.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and about
