@@ -194,10 +194,28 @@ not examined.
 ``make ir-sum`` on the two sign-offs gives 10.25% on VDD and 9.95% on VSS
 against 3%. Nearly all of that is the top's own drop.
 
+Tried and stopped: a slew limit for the top's repairs
+-----------------------------------------------------
+
+A scratch copy of the build (``build/top-slew``, from the same tree) ran the
+global route again with ``set_max_transition 320 [current_design]`` before
+the electrical repair, so that pins whose view sets no limit, the bank
+pins among them, get the kit's. OpenSTA takes no instance pins for this
+command (``STA-0100 unsupported object type Pin``), hence the design-wide
+form. The first electrical repair then found 456 slew violations against
+375 and put 854 buffers on 450 nets against 319 on 267. Legalization moved
+694 cells off the bank cluster (560 into the lane, 134 to the strips)
+against 237, and 150 pins stayed over the limit against 8. Each repeater
+also re-routes its net at once, and the stage had run 47 minutes, most of
+them in this repair, when it was stopped before the second pass. The
+change was not kept. The limit belongs in the banks' timing views, where
+``write_timing_model`` writes none, and the 134 cells sent to the strips
+say that the lane is too full for that many more repeaters as it stands.
+
 What follows
 ------------
 
 Every miss above stands in ``signoff/pending`` with its figure and cause.
-Not done here: the top's IR drop, the u_rx clock leaf net, a slew limit on
-the bank pins for the top's repairs, and the router markers. ``make
+Not done here: the top's IR drop, the u_rx clock leaf net, a slew limit in
+the banks' timing views, and the router markers. ``make
 handoff`` and ``make port-budgets`` were not run on these layouts.
