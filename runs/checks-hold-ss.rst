@@ -212,6 +212,25 @@ change was not kept. The limit belongs in the banks' timing views, where
 ``write_timing_model`` writes none, and the 134 cells sent to the strips
 say that the lane is too full for that many more repeaters as it stands.
 
+Own checks
+----------
+
+On these layouts ``make scan-flush``, ``xcheck`` and ``targets`` pass.
+``make owncheck-bad`` stops at the scan case ``si_swap``, which swaps the
+SI nets of the first and last scan flops by name. On this bank that makes
+two chains cross instead of leaving flops off every chain:
+
+.. code-block:: text
+
+   error: scan_in[3] reaches scan_out[4]
+   error: scan_in[4] reaches scan_out[3]
+   SCAN FLUSH FAIL lwaftr_bank
+
+The scan check fails the damaged netlist, but the case greps for ``scan
+flops are on no chain`` and so fails. It stays in as it is, a listed miss.
+Every other case, the new flat and grid cases among them, passes (``make
+-k`` of the remaining owncheck targets).
+
 What follows
 ------------
 

@@ -122,11 +122,17 @@ cause):
   because the banks' timing views set no slew limit on their pins, -3.9 ps
   from `u_bank2` to the top, and the top's own configuration-input hold
   misses. `make ir-sum`: 10.25% on VDD and 9.95% on VSS against 3%.
+- `make owncheck-bad` stops at its scan case `si_swap` on the bank of run
+  `checks-hold-ss`. Swapping the SI nets of the first and last scan flops
+  by name now makes chains 3 and 4 cross (`scan_in[3] reaches
+  scan_out[4]`), so the scan check fails the damaged netlist, but not with
+  the message the case expects (flops on no chain). Every other case passes.
 - `make signoff` has not run end to end from a clean checkout in one
   command. Its steps ran one by one from an empty `build/` in run
   `checks-hold-ss`: both levels to GDS in about 2 h 20 min, the two
-  sign-offs, flat timing and the IR sum. `make scan-flush`, `xcheck`,
-  `targets`, `handoff` and `port-budgets` have not run on these layouts.
+  sign-offs, flat timing, the IR sum, `make scan-flush`, `xcheck` and
+  `targets` (all three pass). `make handoff` and `port-budgets` have not
+  run on these layouts.
 - The engine's worst-case add takes about 55,000 cycles.
 
 Cell count and `SLOTS`: synthesis gives 10,124 cells per bank and about
