@@ -7,13 +7,13 @@ the bank partition `lwaftr_bank`, with eight 256x128 SRAMs and placed four
 times, and the top `lwaftr_top`, which holds ingress, port-set maps, hashes,
 the crossbar, the prefix table, the update engine and four SRAMs of its own.
 
-![Placed top, run top-spine-lane](runs/images/lwaftr_top_lane_placed.png)
+![Routed top, run checks-hold-ss](runs/images/lwaftr_top_holdss_routed.png)
 
-The picture shows the placed top of run `top-spine-lane` (build
-`top-lane4`): the four banks in their 2 x 2 cluster, the 10 um spine
-between the rows with its lane of repeaters, the west strip with ingress
-and port-set maps, and the east strip with the merge, prefix and engine
-beside the two shadow SRAMs.
+The picture shows the routed top of run `checks-hold-ss` (`make` of
+19da37f): the four banks in their 2 x 2 cluster, the 10 um spine between
+the rows with its lane of repeaters, the west strip with ingress and
+port-set maps, and the east strip with the merge, prefix and engine beside
+the two shadow SRAMs.
 
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
