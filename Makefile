@@ -49,7 +49,7 @@ ci-flow: | $(BUILD)
 # Whole sign-off from a clean checkout: both levels to GDS, the command on
 # each, then the project's own checks. Every step runs, and the target fails
 # at the end if any of them failed.
-OWN_CHECKS := scan-flush xcheck flat-timing targets ir-sum
+OWN_CHECKS := scan-flush xcheck flat-timing targets ir-sum spacing
 
 signoff: | $(BUILD)
 	@failed=""; \

@@ -601,6 +601,19 @@ fails the check.
      - none yet
      - summary with no session sections
      - exit 1: the section of the func SS session is missing or empty
+   * - ``check_spacing.py``
+     - a small layout with every M1, M2 and M3 gap at 18 nm or more, line
+       ends included, ``SPACING CHECK PASS``
+     - an M3 line end (an 18 nm edge) 10 nm from another wire's side
+     - fail: ``spacing/M3``, one gap of 10.0 nm at (0.209, 1.095) um
+   * - ``check_spacing.py``
+     - same
+     - two tabs under an M2 wire 12 nm apart (a notch in one polygon)
+     - fail: ``spacing/M2``, one gap of 12.0 nm
+   * - ``check_spacing.py``
+     - same
+     - GDS missing
+     - fail: the file is missing or empty
    * - held read swap assertion in ``lwaftr_merge``
      - two READs with opposite swaps 32 and 11 cycles apart, both answered,
        no error

@@ -20,3 +20,19 @@ targets:
 
 ir-sum:
 	python3 scripts/ir_sum.py --top $(IR_TOP_REPORT) --bank $(IR_BANK_REPORT)
+
+# Minimum spacing on M1 to M3 over each level's whole GDS, line ends and
+# landing pads included: the sign-off deck drops those gaps and reads only
+# some windows of a large die. Both levels always run.
+SPACING_BANK_GDS ?= build/bank/final.gds
+SPACING_TOP_GDS ?= build/top/final.gds
+SPACING_OUT ?= $(BUILD)/spacing
+
+.PHONY: spacing
+spacing:
+	@mkdir -p $(SPACING_OUT); status=0; \
+	$(PYTHON_EXE) scripts/check_spacing.py --gds $(SPACING_BANK_GDS) --top lwaftr_bank \
+	  --report $(SPACING_OUT)/lwaftr_bank.txt || status=1; \
+	$(PYTHON_EXE) scripts/check_spacing.py --gds $(SPACING_TOP_GDS) --top lwaftr_top \
+	  --report $(SPACING_OUT)/lwaftr_top.txt || status=1; \
+	exit $$status

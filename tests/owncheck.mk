@@ -14,7 +14,8 @@ OWNCHECK_BANK_PLACED ?= build/bank/placed.odb
 OWNCHECK_CASES = good si_shared si_swap clock_open access_bypass slvt ir_good ir_over ir_rail \
   flat_good flat_hold_ss grid_cut
 
-owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat owncheck-grid owncheck-pacing
+owncheck-bad: owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat owncheck-grid owncheck-pacing \
+  owncheck-spacing
 	@echo "owncheck: every check passed on its real input and failed on each damaged one"
 
 owncheck-inputs:
@@ -95,6 +96,24 @@ owncheck-grid: owncheck-inputs
 	grep -H '^PASS supply/VSS' $(OWNCHECK_OUT)/grid_cut.log
 	grep -H '^FLOORPLAN CHECK FAIL (1)' $(OWNCHECK_OUT)/grid_cut.log
 
+# Metal spacing: small layouts with every gap at 18 nm, with an M3 line end
+# 10 nm from a wire's side, and with a 12 nm notch on M2; and a missing file
+owncheck-spacing:
+	mkdir -p $(OWNCHECK_OUT)
+	$(PYTHON_EXE) tests/owncheck/spacing_cases.py $(OWNCHECK_OUT)
+	$(PYTHON_EXE) scripts/check_spacing.py --gds $(OWNCHECK_OUT)/spacing_good.gds --top top \
+	  > $(OWNCHECK_OUT)/spacing_good.log
+	grep -H '^SPACING CHECK PASS' $(OWNCHECK_OUT)/spacing_good.log
+	! $(PYTHON_EXE) scripts/check_spacing.py --gds $(OWNCHECK_OUT)/spacing_end.gds --top top \
+	  > $(OWNCHECK_OUT)/spacing_end.log
+	grep -H '^FAIL spacing/M3: 1 gaps under 18 nm .* (0.209, 1.095) 10.0 nm' $(OWNCHECK_OUT)/spacing_end.log
+	! $(PYTHON_EXE) scripts/check_spacing.py --gds $(OWNCHECK_OUT)/spacing_notch.gds --top top \
+	  > $(OWNCHECK_OUT)/spacing_notch.log
+	grep -H '^FAIL spacing/M2: 1 gaps under 18 nm .* 12.0 nm' $(OWNCHECK_OUT)/spacing_notch.log
+	! $(PYTHON_EXE) scripts/check_spacing.py --gds $(OWNCHECK_MISSING)/top.gds --top top \
+	  > $(OWNCHECK_OUT)/spacing_missing.log
+	grep -H '^FAIL spacing: .* is missing or empty' $(OWNCHECK_OUT)/spacing_missing.log
+
 # Held read swap in the merge. The bench stands in for the engine and starts
 # two READs with opposite swaps. The engine's 32 cycles and the shortest safe
 # spacing of 11 must pass, and 10 must fire the merge's assertion.
@@ -115,5 +134,5 @@ owncheck-pacing:
 	grep -H 'held read swap changed between T0 and T6 of a READ' $(PACING_OUT)/gap10.log
 
 .PHONY: owncheck-bad owncheck-inputs owncheck-scan owncheck-access owncheck-targets owncheck-ir owncheck-flat
-.PHONY: owncheck-grid
+.PHONY: owncheck-grid owncheck-spacing
 .PHONY: owncheck-pacing

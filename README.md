@@ -161,7 +161,7 @@ also needs Debian's `rumur`.
 | `make bank-cts`, `bank-grt`, `bank-route`, `bank-eco`, `bank-gds`, `bank-abstract` | the bank's later stages |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-gds` | the top's later stages |
 | `make signoff` | both levels to GDS, the sign-off command at both levels and the own checks |
-| `make scan-flush`, `flat-timing`, `targets`, `ir-sum` | the own checks |
+| `make scan-flush`, `flat-timing`, `targets`, `ir-sum`, `spacing` | the own checks (`spacing`: the 18 nm gaps of M1 to M3 over both levels' whole GDS, which the sign-off deck does not all read) |
 | `make owncheck-pacing` | the merge's read-swap assertion, seen to fire on a shortened pacing |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, read back by the tools that use them |
 | `make port-budgets` | the port-budget and crossing reports under `reports/` |
