@@ -134,14 +134,40 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 $(TOP_BUILD)/eco.stamp: top-force $(TOP_BUILD)/routed.odb
 	$(call top_stamp,$@,$(TOP_ECO_INPUTS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.stamp
-	rm -f $@
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	rm -f $@ $(TOP_BUILD)/final.odb
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_eco.log flow/top/eco.tcl
+	test -s $@
+
+# Spacing fix: the ECO's database streamed, its gaps under 18 nm on M1 to M3
+# listed by the own spacing check (exit 1 when it finds any; the list must
+# end with its "complete" line), and the supply stacks at those gaps removed
+TOP_GDS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_2048x39.lef fakeregfile_64x64.lef) \
+  $(TOP_BANK_VIEWS)/lwaftr_bank.lef
+TOP_FIX_INPUTS = $(TOP_BUILD)/eco_spacing.txt $(TOP_BUILD)/eco.odb $(TOP_ROOT)/flow/top/setup.tcl \
+  $(TOP_ROOT)/flow/top/fix.tcl
+
+$(TOP_BUILD)/eco.gds: $(TOP_BUILD)/eco.odb $(BANK_DIR)/final.gds $(TOP_ROOT)/flow/common/gds.mk
+	$(call stage_gds,$(TOP_BUILD),lwaftr_top,$(TOP_GDS_LEFS),$(TOP_BANK_BUILD)/final.gds,eco)
+
+$(TOP_BUILD)/eco_spacing.txt: $(TOP_BUILD)/eco.gds $(TOP_ROOT)/scripts/check_spacing.py
+	rm -f $@
+	cd $(TOP_ROOT) && { $(PYTHON_EXE) scripts/check_spacing.py --gds $< --top lwaftr_top --report $@ \
+	  > $(TOP_BUILD)/logs/eco_spacing.log; test $$? -le 1; }
+	cat $(TOP_BUILD)/logs/eco_spacing.log
+	grep -q '^# complete:' $@
+
+$(TOP_BUILD)/fix.stamp: top-force $(TOP_BUILD)/eco_spacing.txt
+	$(call top_stamp,$@,$(TOP_FIX_INPUTS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/fix.stamp
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_fix.log flow/top/fix.tcl
 	test -s $@
 
 # GDS, with the banks' own layout
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(BANK_DIR)/final.gds $(TOP_ROOT)/flow/common/gds.mk
-	$(call level_gds,$(TOP_BUILD),lwaftr_top,$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_2048x39.lef fakeregfile_64x64.lef) $(TOP_BANK_VIEWS)/lwaftr_bank.lef,$(TOP_BANK_BUILD)/final.gds)
+	$(call level_gds,$(TOP_BUILD),lwaftr_top,$(TOP_GDS_LEFS),$(TOP_BANK_BUILD)/final.gds)
 
 # constraints and taps against the specification's limits
 top-check: $(TOP_BUILD)/placed.odb

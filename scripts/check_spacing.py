@@ -13,9 +13,11 @@ Usage:
     [--report FILE] [--layer NAME:LAYER/DATATYPE:NM ...]
 
 Each layer prints one line, "PASS spacing/NAME" or "FAIL spacing/NAME: ...",
-with up to ten places in um; --report writes every place. The last line is
-"SPACING CHECK PASS" or "SPACING CHECK FAIL (n)". A missing file, a missing
-top cell or a layer without shapes fails.
+with up to ten places in um. --report writes every place, one a line
+("LAYER X Y gap G nm edges A B nm box LEFT BOTTOM RIGHT TOP", in um), and
+a last line "# complete: ..." only when every layer was measured. The last
+printed line is "SPACING CHECK PASS" or "SPACING CHECK FAIL (n)". A missing
+file, a missing top cell or a layer without shapes fails.
 """
 
 import argparse
@@ -62,17 +64,20 @@ def main():
     dbu = layout.dbu
 
     failures = 0
+    unmeasured = 0
     lines = []
     for name, number, datatype, distance in layers:
         index = layout.find_layer(number, datatype)
         if index is None:
             print(f"FAIL spacing/{name}: {args.gds} has no layer {number}/{datatype}")
             failures += 1
+            unmeasured += 1
             continue
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             print(f"FAIL spacing/{name}: no shapes on {number}/{datatype} under {args.top}")
             failures += 1
+            unmeasured += 1
             continue
         limit = int(round(distance / (dbu * 1000.0)))
         pairs = region.space_check(limit)
@@ -81,21 +86,26 @@ def main():
             box = pair.bbox()
             gap = pair.distance() * dbu * 1000.0
             places.append((box.center().x * dbu, box.center().y * dbu, gap,
-                           pair.first.length() * dbu * 1000.0, pair.second.length() * dbu * 1000.0))
+                           pair.first.length() * dbu * 1000.0, pair.second.length() * dbu * 1000.0,
+                           box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
         places.sort()
-        for x, y, gap, first, second in places:
-            lines.append(f"{name} {x:.3f} {y:.3f} gap {gap:.1f} nm edges {first:.1f} {second:.1f} nm")
+        for x, y, gap, first, second, left, bottom, right, top_edge in places:
+            lines.append(f"{name} {x:.3f} {y:.3f} gap {gap:.1f} nm edges {first:.1f} {second:.1f} nm "
+                         f"box {left:.3f} {bottom:.3f} {right:.3f} {top_edge:.3f}")
         if places:
             failures += 1
-            shown = "; ".join(f"({x:.3f}, {y:.3f}) {gap:.1f} nm" for x, y, gap, _, _ in places[:SHOWN])
+            shown = "; ".join(f"({place[0]:.3f}, {place[1]:.3f}) {place[2]:.1f} nm" for place in places[:SHOWN])
             print(f"FAIL spacing/{name}: {len(places)} gaps under {distance:g} nm over "
                   f"{region.count()} polygons: {shown}")
         else:
             print(f"PASS spacing/{name}: no gap under {distance:g} nm over {region.count()} polygons")
 
     if args.report:
+        # The last line tells a reader that every layer was measured.
         with open(args.report, "w") as report:
             report.write("".join(line + "\n" for line in lines))
+            if not unmeasured:
+                report.write(f"# complete: {len(lines)} places on {len(layers)} layers\n")
     if failures:
         print(f"SPACING CHECK FAIL ({failures})")
         return 1

@@ -1,5 +1,7 @@
-# Timing ECO of lwaftr_top on the routed database, and the final database,
-# netlist, DEF and parasitics
+# Timing ECO of lwaftr_top on the routed database: the ECO's database and
+# DEF, which the spacing fix (fix.tcl) turns into the final ones, and the
+# final netlist and parasitics, which that fix does not change (it edits
+# supply shapes only)
 
 source [file join [file dirname [info script]] setup.tcl]
 source $project_dir/flow/common/corners.tcl
@@ -105,8 +107,8 @@ utl::info FLW 214 "ECO: $swaps Vt swaps."
 set hold_swaps [eco_hold_vt_swaps {ff ss} 8 40 3]
 utl::info FLW 215 "ECO: $hold_swaps hold Vt swaps."
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
 write_verilog $build_dir/final.v
 
 # timing on wires extracted again
