@@ -291,7 +291,10 @@ the router's last violations of the 643b965 build stood at those straps
 (run ``top-lane-straps``), and the lane's repeaters draw little current.
 The grid builder drops the 100 stacks where an M8
 strap covers only the end of a bank strap; every supply shape stays
-connected. Signals route on M2 to M7, and over the banks only
+connected. After the timing ECO, the spacing fix (``flow/top/fix.tcl``)
+removes the rail-to-strap stack wherever a signal wire on M3 comes within
+18 nm of that stack's M3 pad, which the router leaves at a few line ends:
+8 stacks on the ``make`` build of 0e500fb (run ``top-spacing-fix``). Signals route on M2 to M7, and over the banks only
 on M6 and M7.
 
 The drop is judged against the chip's bumps. Each rail has its own 50 um

@@ -313,6 +313,25 @@ also prints how many answers of each kind it checked and how many requests
 were answered from only the old or only the new generation around a
 commit, so that a run that checks nothing shows.
 
+Metal spacing of the layouts
+----------------------------
+
+The kit's rules set 18 nm between any two edges of M1, of M2 and of M3.
+The sign-off command's deck reports those gaps only where neither edge is
+36 nm long or less, so a gap at a wire's line end (18 nm) or at the short
+side of a via's landing pad passes it, and on a die of more than 36
+windows of 10 um it reads a fifth of the windows. ``make spacing`` runs
+``scripts/check_spacing.py`` on both levels' GDS: every gap under 18 nm on
+M1, M2 and M3, flat over the whole die, notches inside one polygon
+included, with each place in ``build/spacing/``. It does not replace any
+other rule of the deck, and it reads no other layer.
+
+The top's flow runs the same check on the GDS of its timing ECO
+(``eco.gds``), and its spacing fix (``flow/top/fix.tcl``) removes the
+supply via stack from an M2 rail to an M5 strap wherever a gap touches
+that stack's M3 pad. A gap with no supply pad at it is left for the
+check of the final GDS to fail on.
+
 Four-state check after reset
 ----------------------------
 

@@ -433,6 +433,14 @@ Top
      - 838, as on the 3af1f0a build
      - 16,040 after the first iteration, 2,069, 1,384, 56, and 23 after the fifth
      - 363.96 um square, same placement as ``top-route-spread``
+   * - ``top-spacing-fix``, ``make`` of 0e500fb from an empty build: own check of every M1 to M3 gap under 18 nm over each level's GDS (the sign-off deck drops gaps at edges of 36 nm or less), and a spacing fix after the top's ECO that removes the supply via stacks at such gaps; both levels rebuilt
+     - top GDS after the spacing fix; sign-off of the top
+     - +4.0 after the global route's repair; +4.7 after the ECO
+     - 0 after the global route's repair
+     - +10.0 at FF, +16.1 at SS after repair; -9.6 at FF after the ECO
+     - –
+     - 15,921 after the first iteration, 2,162, 1,373, 96, and 35 after the fifth; 8 of them (M3 to a supply pad) removed by the fix, 27 left
+     - 363.96 um square, same placement as ``top-route-spread``
 
 The other records (``bank-floorplan-check``, ``top-floorplan-bank-grid``,
 ``top-place-reset-pin``, ``top-place-crossbar``) explain single decisions

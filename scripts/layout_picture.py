@@ -1,5 +1,7 @@
 # Layout picture of a placed or routed DEF, rendered by KLayout without a display
 # usage: python3 scripts/layout_picture.py DESIGN.def OUT.png [MACRO.lef ...]
+# HIDE lists the layers left out; BOX="x1 y1 x2 y2" (um) draws that window
+# instead of the whole design; SIZE sets the picture's side in pixels.
 import os
 import sys
 
@@ -36,7 +38,11 @@ while not layer.at_end():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
+if os.environ.get("BOX"):
+    x1, y1, x2, y2 = (float(value) for value in os.environ["BOX"].split())
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+else:
+    view.zoom_fit()
 size = int(os.environ.get("SIZE", "1600"))
 view.save_image(picture, size, size)
 print("wrote", picture)

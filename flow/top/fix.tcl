@@ -6,10 +6,10 @@
 # eco_spacing.txt. Gaps that the router leaves between a signal wire and the
 # M3 landing pad of a supply via stack (the M2 rail to M5 strap stacks of
 # pdn.tcl: VIA23, an M3 pad, VIA34 and the M4 to M5 via) are cured here by
-# removing that one stack: its rail stays tied to the strap at every other
-# crossing, 4.32 um away on either side along the rail. A gap with no supply
-# pad at it is left, and listed; the spacing check of the final GDS then
-# fails on it.
+# removing that one stack: its rail stays tied to its net's straps at every
+# other crossing, 4.32 um apart in the strips and 17.28 um in the spine's
+# lane. A gap with no supply pad at it is left, and listed; the spacing check
+# of the final GDS then fails on it.
 
 source [file join [file dirname [info script]] setup.tcl]
 

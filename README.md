@@ -18,17 +18,22 @@ the two shadow SRAMs.
 **The slice is not signed off.** The bank is signed off: `signoff run
 signoff/lwaftr_bank.toml` says SIGNOFF PASS on run `bank-pin-edge`, and
 again on the `make` build of commit 19da37f from an empty `build/` (run
-`checks-hold-ss`, 28 passed, the same figures). The top is not. Its
-sign-off on the `make` build of 19da37f (run `checks-hold-ss`) says
-SIGNOFF FAIL with 24 checks passed. Setup is met (+5.1 ps), and the final
-netlist's simulations, equivalence, power, LVS and the levels check pass.
-The DRC deck fails on two rules at two of the 23 markers that the router
-left. Also open are the static IR drop (9.69% against 2.0%), hold (-13.8 ps
-at FF on 6 endpoints, all from configuration inputs into `u_engine.u_rx`,
-whose clock leaf net gives the 14 clock-slew misses too), and 13 pins over
-the slew limit. Flat timing across both levels fails 5 of its 8 checks,
-the worst -139.9 ps of setup from the top into the banks on one unbuffered
-net. See Status.
+`checks-hold-ss`, 28 passed, the same figures); the `make` build of
+0e500fb gives it the same views. The top is not. Its latest layout is the
+`make` build of 0e500fb (run `top-spacing-fix`): the spacing fix removed
+the 8 supply via stacks at which the router had left M3 gaps under 18 nm,
+and `make spacing` finds no M1 to M3 gap under 18 nm in either level's
+GDS. The router left 35 markers, 27 of them after the fix, 5 of those
+shorts at the spine's east mouth. Its sign-off was running when this was
+written: setup is met (+5.1 ps), hold misses by 20.7 ps at FF on 9
+configuration-input endpoints into `u_engine.u_rx`, 9 pins are over the
+slew limit, and drc, lvs, ir, routing and clocks had not yet reported. On
+the 19da37f build (run `checks-hold-ss`) it said SIGNOFF FAIL with 24
+passed: the DRC deck failed two rules at router markers, and the static
+IR drop (9.69% against 2.0%) and clock slew on 14 pins were open. Flat
+timing across both levels, last run on that build, fails 5 of its 8
+checks, the worst -139.9 ps of setup from the top into the banks on one
+unbuffered net. See Status.
 
 ![Routed bank, run bank-pin-edge](runs/images/lwaftr_bank_pin_edge.png)
 
@@ -62,7 +67,7 @@ routing uses estimated parasitics and the SRAMs' typical-only views (with a
 | power | | bank 69.4 mW, top 318.6 mW, both from the workload | `bank-pin-edge`, `checks-hold-ss` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
-| DRC, LVS, GDS | clean | bank: signed off; top: GDS written and LVS passes, 23 markers left by the router, two of them failing the DRC deck (M4.S.2, M5.S.1) | `bank-pin-edge`, `checks-hold-ss` |
+| DRC, LVS, GDS | clean | bank: signed off, and no M1 to M3 gap under 18 nm (`make spacing`); top (`make` of 0e500fb): no M1 to M3 gap under 18 nm after the spacing fix removed 8 supply via stacks, 27 router markers left at the spine's east mouth (5 shorts) and a shadow SRAM's edge, sign-off of that build running when recorded | `bank-pin-edge`, `top-spacing-fix` |
 
 ## Status
 
@@ -94,7 +99,12 @@ Closed:
   `make port-budgets` (run `handoff-views`, on the layouts of runs
   `top-signoff` and `bank-signoff`);
 - own checks written, each seen to fail on damaged inputs
-  (`make owncheck-bad`, `make handoff-bad`). Flat timing times setup and
+  (`make owncheck-bad`, `make handoff-bad`). `make spacing` measures every
+  gap under 18 nm on M1 to M3 over both levels' whole GDS, which the
+  sign-off deck does not all read (a `tool:` row in `signoff/pending`); the
+  top's flow runs it on its ECO's GDS and removes the supply via stacks at
+  the gaps it finds, and on the `make` build of 0e500fb both final GDS
+  pass it (run `top-spacing-fix`). Flat timing times setup and
   hold in every mode at SS and FF, the hold ECO of both levels looks at SS
   as well as FF, and CI's bank check runs `check_power_grid` on both
   supplies of the placed bank (run `checks-hold-ss`).
@@ -108,10 +118,13 @@ cause):
   `top-spine-lane`), the clock tree held in place at the global route
   (`top-grt-clock`), the east mouth spread out (`top-route-spread`) and
   the lane's straps thinned (`top-lane-straps`). The `make` build of
-  19da37f (run `checks-hold-ss`) ends its global route at +10.4 ps setup
-  at SS and +10.0 ps hold at FF, and its detailed route with 23 markers
-  after five iterations (1 h 13 min on 14 threads), 13 of them at the
-  spine's east mouth. The 3af1f0a build of the same scripts left 6.
+  0e500fb (run `top-spacing-fix`) ends its global route at +4.0 ps setup
+  at SS and +10.0 ps hold at FF, and its detailed route with 35 markers
+  after five iterations (3 h 34 min on 14 threads on a host with 30 to
+  38% steal time). The spacing fix removes the supply stacks at the 8 of
+  them that are M3 gaps to a supply pad; 26 of the other 27, among them 5
+  shorts, stand at the spine's east mouth. The same scripts left 23
+  markers on the 19da37f build and 6 on the 3af1f0a build.
 - The top's sign-off (run `checks-hold-ss`): two DRC rules at router
   markers; the static IR drop, 9.69% on VDD and 9.47% on VSS against
   2.0%, not yet looked into; hold -13.8 ps at FF on 6 configuration
