@@ -125,10 +125,25 @@ and left two checks open:
    OPEN  slack        30 of 36 items passed, 294 s
            fail hold/func/FF: -0.020692 ns (at least 0), cfg_in_last to u_engine.u_rx.cfg_in_ready$_DFF_P_/D; 9 of 16560 endpoints miss, by 0.07802 ns in all
 
-Setup is met at +5.1 ps (func, SS). Hold misses by 20.7 ps at FF, 10.9 ps
+Then:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 915 s
+           fail drop/VDD: 2.4603 % (at most 2), 17.2 mV at u_prefix.u_ds_prefix.u_macro (319.87, 220.8)
+           fail drop/VSS: 2.1729 % (at most 2), 15.2 mV at u_prefix.u_ds_prefix.u_macro (319.87, 220.8)
+   FAIL  lvs          6 of 7 items passed, 982 s
+           fail shorts: 2 shorts: dn_res_data[137] to net11460 to net12605 to net12607, _04753_ to clknet_0_clock_strip_east_net_regs
+   PASS  rtl          7 of 7 items passed, 997 s
+
+The two shorts are the router's short markers at the spine's east mouth;
+the supply stacks that the fix removed are not among them. The drop read
+9.69% and 9.47% on the 19da37f build, with its worst points inside the
+banks; why it reads 2.46% here was not examined. Setup is met at +5.1 ps
+(func, SS). Hold misses by 20.7 ps at FF, 10.9 ps
 at TT and 10.4 ps at SS on configuration inputs into ``u_engine.u_rx``, as
-on the 19da37f build (-13.8 ps there). Its drc, lvs, ir, routing and clocks
-checks were still running; their results are not in this record.
+on the 19da37f build (-13.8 ps there). Its drc, routing and clocks checks
+were still running; their results are not in this record.
 
 What was not done
 -----------------

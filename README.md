@@ -27,7 +27,9 @@ GDS. The router left 35 markers, 27 of them after the fix, 5 of those
 shorts at the spine's east mouth. Its sign-off was running when this was
 written: setup is met (+5.1 ps), hold misses by 20.7 ps at FF on 9
 configuration-input endpoints into `u_engine.u_rx`, 9 pins are over the
-slew limit, and drc, lvs, ir, routing and clocks had not yet reported. On
+slew limit, LVS finds 2 shorts at the router's short markers, the static
+IR drop reads 2.46% on VDD and 2.17% on VSS against 2.0%, and drc,
+routing and clocks had not yet reported. On
 the 19da37f build (run `checks-hold-ss`) it said SIGNOFF FAIL with 24
 passed: the DRC deck failed two rules at router markers, and the static
 IR drop (9.69% against 2.0%) and clock slew on 14 pins were open. Flat
@@ -63,7 +65,7 @@ routing uses estimated parasitics and the SRAMs' typical-only views (with a
 | cells | about 20,000 per bank, 16,000 top, 96,000 in all | bank 10,124 synthesized, top 29,858 placed and 36,289 after the tree | `bank-pin-edge`, `top-crossbar-m6` |
 | SRAM macros | 36 | 36: 8 per bank, 2 shadow, 2 prefix | both placed runs |
 | routing layers | bank M1-M5, top signals to M7, power M8-M9 | bank M2-M5; top signals M2-M7, no signal on M8 or M9 | `bank-pin-edge`, `top-route` |
-| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top 9.69% on VDD and 9.47% on VSS (fails); sum 10.25% and 9.95% (fails) | `bank-pin-edge`, `checks-hold-ss` |
+| static IR drop | 3% per rail, 1.0% bank and 2.0% top | bank 0.567% (signed off); top 2.46% on VDD and 2.17% on VSS on the 0e500fb build (fails; 9.69% and 9.47% on the 19da37f build, cause of the change not examined); sum 10.25% and 9.95% on the 19da37f build (fails) | `bank-pin-edge`, `top-spacing-fix`, `checks-hold-ss` |
 | power | | bank 69.4 mW, top 318.6 mW, both from the workload | `bank-pin-edge`, `checks-hold-ss` |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches over nine runs | signoff coverage check (`make ci`) |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30, 19 of 20; bank 27 of 30, 19 of 20 | `make ci` |
